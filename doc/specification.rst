@@ -1,0 +1,362 @@
+Line coverage unit specification
+================================
+
+The line coverage unit takes screen-space line segments from the geometry
+stage, widens each one into a quad, finds which pixels and samples of a
+window of 4x4 tiles the quad covers, and queues one 64-bit coverage mask per
+covered 4x4-pixel block in sixteen per-tile bins for the fragment stage.
+Each rendering core of the GPU has one instance. The block is implemented
+flat on ASAP7 as one level, ``line_coverage``, which is also the top module.
+It runs at 1.06 GHz (943 ps) on the core clock ``clk`` and has a register
+port on ``reg_clk`` (200 MHz), asynchronous to the core.
+
+There are two revisions on one outline and one pin placement. The base
+revision widens lines along their major axis. The final revision adds
+rectangular lines and is described in `Final revision`_.
+
+Ports, the line record, the bin entry and the register map are in the
+interface specification. This document fixes the arithmetic, the pipeline,
+the memories, clocks and resets, the floorplan and the budgets.
+
+Coordinates and window
+----------------------
+
+Line endpoints are signed 16.8 fixed point (24 bits, 1/256 pixel). The
+window is 4x4 tiles of 32x32 pixels, 128x128 pixels in all, with its origin
+``(WX, WY)`` in pixels at a tile corner (registers ``WINDOW_X`` and
+``WINDOW_Y``). Tile ``t = 4*ty + tx`` is bin ``t``. Inside a tile, the 8x8
+blocks are numbered ``4*by + bx`` and the 4x4 blocks of an 8x8 block
+``2*sy + sx``. A 4x4 block's position in its tile is ``block_x = 2*bx + sx``
+and ``block_y = 2*by + sy``, each 0 to 7.
+
+All arithmetic is exact integer arithmetic, so the reference model, the
+conservative tests and the sample tests agree bit for bit.
+
+Setup
+~~~~~
+
+Setup takes the endpoints relative to the window origin, in 1/256 pixel::
+
+    X0 = x0 - 256*WX      Y0 = y0 - 256*WY      (25 bits signed)
+    X1 = x1 - 256*WX      Y1 = y1 - 256*WY
+    dx = X1 - X0          dy = Y1 - Y0          (25 bits signed)
+
+A segment with ``dx = dy = 0`` covers nothing (the line's record is marked
+empty). Otherwise the line is x-major when ``|dx| >= |dy|`` and y-major
+when not. Major-axis widening offsets the segment by half the width ``w``
+(unsigned 8.8, 1/256 pixel) along the minor axis, and closes the quad with
+two edges perpendicular to the major axis through the endpoints. With
+``L(x, y) = dx*(y - Y0) - dy*(x - X0)`` and ``m = |dx|`` for an x-major line
+or ``|dy|`` for a y-major one, the quad is::
+
+    E1 =  2*L + w*m >= 0
+    E2 = -2*L + w*m >= 0
+    E3 =  s*(x - X0) >= 0        E4 = s*(X1 - x) >= 0      (x-major, s = sign(dx))
+    E3 =  s*(y - Y0) >= 0        E4 = s*(Y1 - y) >= 0      (y-major, s = sign(dy))
+
+Samples lie on a grid of eighths of a pixel. With ``x = 32*u`` and
+``y = 32*v``, each edge takes the form ``E = 32*(A*u + B*v) + C``:
+
+========  ===========  ==========  ====================================
+Edge      A            B           C
+========  ===========  ==========  ====================================
+E1        ``-2*dy``    ``2*dx``    ``2*(dy*X0 - dx*Y0) + w*m``
+E2        ``2*dy``     ``-2*dx``   ``-2*(dy*X0 - dx*Y0) + w*m``
+E3 (x)    ``s``        0           ``-s*X0``
+E4 (x)    ``-s``       0           ``s*X1``
+E3 (y)    0            ``s``       ``-s*Y0``
+E4 (y)    0            ``-s``      ``s*Y1``
+========  ===========  ==========  ====================================
+
+``A`` and ``B`` fit in 26 bits signed, and ``C`` in 52 bits signed.
+
+Tie rule and the reduced constant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample is covered when every edge is positive, or zero on an edge that
+the tie rule assigns to the quad. The rule is top-left: an edge is assigned
+when ``A > 0``, or ``A = 0`` and ``B > 0``. An edge with ``A = B = 0`` is
+never assigned.
+
+Setup folds the factor 32 and the tie rule into one constant. With
+``q = floor(C / 32)`` and ``r = C - 32*q``::
+
+    C' = q - 1    when r = 0 and the edge is not assigned
+    C' = q        otherwise
+
+so that the sample at ``(u, v)`` passes the edge exactly when
+``K = A*u + B*v + C' >= 0``. Inside the window ``u`` and ``v`` lie in
+0 to 1024, so ``|A*u + B*v| <= 2^36``. ``C'`` is therefore saturated to
+38 bits signed (-2^37 to 2^37 - 1) without changing any test, and every
+later sum fits in 40 bits.
+
+Samples
+~~~~~~~
+
+Pixel ``(px, py)`` of the window has its centre at ``u = 8*px + 4``,
+``v = 8*py + 4``. The sample offsets, in eighths of a pixel from the centre,
+are:
+
+=============  ===================================================
+Sample count   Offsets (u, v), in sample order
+=============  ===================================================
+1x             (0, 0)
+2x             (2, 2), (-2, -2)
+4x             (3, 1), (-1, 3), (-3, -1), (1, -3)
+=============  ===================================================
+
+The 4x pattern is the rotated grid of *An Embedded GPU Triangle
+Rasterization Algorithm for Hardware Implementation*, section 3. Each sample's value is the
+centre's value plus small multiples of ``A`` and ``B``, so the fine stage
+forms them by shifts and adds.
+
+A 4x4 block's mask holds bit ``4*(4*row + col) + s`` for the pixel in
+``row`` and ``col`` of the block and sample ``s``. Bits of samples beyond
+the sample count are 0.
+
+Conservative tests
+~~~~~~~~~~~~~~~~~~
+
+The tile walker, the coarse stage and the fine stage's block test reject a
+square ``[u0, u0 + size] x [v0, v0 + size]`` when some edge is negative at
+its reject corner, the corner where the edge is largest::
+
+    A*(u0 + size*[A > 0]) + B*(v0 + size*[B > 0]) + C' < 0
+
+with ``size`` 256 for a tile, 64 for an 8x8 block and 32 for a 4x4 block.
+This is the block test of *High efficiency triangle raster algorithm in
+GPU based on TBR architecture*, section 1.1, applied hierarchically as in
+*An Embedded GPU Triangle Rasterization Algorithm for Hardware
+Implementation*, section 2. Every sample of a
+rejected square fails that edge, so the tests change only how many blocks
+are evaluated, never a mask.
+
+Emission order
+~~~~~~~~~~~~~~
+
+Lines are handled in arrival order. Within a line, tiles go in index order,
+8x8 blocks in index order and 4x4 blocks in index order. A 4x4 block whose
+mask is zero is not written. Each bin therefore receives its entries in
+line order, and the contents of every bin are a function of the lines and
+the register values alone, whatever the timing.
+
+Pipeline
+--------
+
+Every unit runs on ``clk``. Stages pass data with valid and ready, and
+every ready is registered, using a skid buffer where a stage must take a
+transfer in the cycle its ready falls.
+
+``line_ingress``
+  Registers ``line_valid`` and ``line_data`` at the pins and buffers lines
+  in the input FIFO (128 lines). The FIFO macro is single-port: a read goes
+  first whenever setup has room, and a write otherwise. A bypass register
+  serves an empty FIFO.
+
+``line_setup``
+  Takes one line every two cycles. It computes the four edges, the reduced
+  constants and the empty flag, samples the sample count and window origin
+  into the line's record, allocates the next slot of the setup store ring
+  and writes the record there on an even cycle. The two multipliers are
+  shared over the two cycles of each line. Setup stalls while all 64 slots
+  are in use.
+
+``tile_walker``
+  Tests all sixteen tiles at once, each edge at its reject corner, and
+  issues the accepted tiles in index order, one per cycle, with the line's
+  edges in pipeline registers. A line with no accepted tile, or an empty
+  line, issues one item that names no tile.
+
+``coarse_stage``
+  Tests the sixteen 8x8 blocks of a tile in one cycle and writes one entry
+  (slot, tile, 16-bit block mask, last-of-line bit) to the accepted-block
+  list. The last item of every line writes an entry even when its mask is
+  empty, so every line ends with exactly one entry that carries the
+  last-of-line bit. Other tiles with an empty mask write nothing.
+
+``block_list``
+  A FIFO of 256 entries on one single-port macro. A read goes first
+  whenever the fine stage's two-entry prefetch has room, and a write
+  otherwise. A bypass register serves an empty list, and a read in flight
+  counts as occupancy, so a bypassed entry never overtakes an older one.
+
+``fine_stage``
+  Reads list entries and fetches the line's record from the setup store on
+  odd cycles. For each accepted 8x8 block it tests the four 4x4 blocks and
+  skips the rejected ones. It evaluates ``FINE_WIDTH`` pixels per cycle
+  against all four edges at every sample, and writes one bin entry per
+  4x4 block with a non-zero mask. It takes one cycle for the block base
+  values, one for the sample tests and one for the mask. When it retires a
+  list entry with the last-of-line bit, it frees the line's slot, so slots
+  are freed in line order and the store works as a ring.
+
+``bin_queues``
+  Sixteen queues of 256 entries, one write and one read per cycle. See
+  `Bin queues and the read port`_.
+
+``register_bridge``, ``register_file``
+  The register port on ``reg_clk`` and the registers on ``clk``. See
+  `Resets`_ and the interface specification.
+
+``FINE_WIDTH`` is 8 or 16. A width between them would leave lanes idle on
+a block's last cycle and deliver only 8 pixels per cycle.
+
+Memories
+--------
+
+All 21 macros are the platform's single-port fakeram cells, behind
+wrappers.
+
+============================  =================  =====  ==================
+Use                           Macro              Count  Organisation
+============================  =================  =====  ==================
+Line input FIFO               fakeram7_128x64    2      128 x 128 bits
+Setup store                   fakeram7_64x256    2      64 x 512 bits
+Accepted-block list           fakeram7_256x32    1      256 x 32 bits
+Bin queues                    fakeram_256x128    16     16 x 256 x 128 bits
+============================  =================  =====  ==================
+
+Setup writes the store on even cycles and the fine stage reads it on odd
+cycles, counted by a phase flop that starts at 0 after reset. The macros'
+Liberty is typical only, so timing applies a 10% derate to them. Their
+clock-to-output is 218 ps, 240 ps derated.
+
+Bin queues and the read port
+----------------------------
+
+Bins ``2k`` and ``2k + 1`` share the macro pair ``2k`` and ``2k + 1``. Each
+bin keeps its even-numbered entries in the first macro of the pair and its
+odd-numbered entries in the second, at address ``{bin[0], index[7:1]}``, so
+each bin still holds 256 entries. A bin that is written every cycle
+therefore alternates between the two macros, and a reader that follows it
+alternates too.
+
+A read request is accepted into the request register. It has two chances
+at its macro, one and two cycles after acceptance. In each, a write to the
+same macro wins, and so does an older read's second chance. If the read
+gets its macro in either cycle and the bin holds an entry, it returns the
+oldest entry and advances the bin's read pointer. Otherwise (the bin is
+empty, or the macro was taken both times) it is answered with an all-zero
+word whose valid bit is 0, and the bin is left as it was. Either way the
+response reaches ``cov_valid`` four cycles after acceptance while
+``cov_ready`` is high, and responses leave in request order. A read that
+loses its first cycle to a write finds the writer on the other macro in its
+second, so a reader polling the bin that is being written at full rate
+gets every entry.
+
+The 16-way select of read data lies inside the SRAM read cycle and is
+registered; the output register next to the pins presents it. A response
+buffer absorbs ``cov_ready`` low, and ``cov_req_ready`` falls whenever the
+responses in flight could overflow it.
+
+A full bin holds the bin write buffer, which stalls the fine stage. Reads
+never stall the fine stage.
+
+Idle
+~~~~
+
+``idle`` is high when the input FIFO, every pipeline stage, the block
+list, every bin and the read response path are empty. The window origin
+may be changed only while ``idle`` is high, because bin entries carry no
+window identity. The fragment stage must keep reading all sixteen bins
+without waiting for ``idle``, because ``idle`` rises only once the bins are
+read out.
+
+Clocks and modes
+----------------
+
+==========  ==========  ===========  ===========  =========================
+Clock       Source      ``func``     ``shift``    Use
+==========  ==========  ===========  ===========  =========================
+``clk``     port        943 ps       10 ns        All core logic and macros
+``reg_clk`` port        5 ns         10 ns        Register side of the bridge
+==========  ==========  ===========  ===========  =========================
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
+and both clocks run at 100 MHz from the tester. Full scan has 16 chains,
+none mixing the two domains and none ending on a synchroniser's first
+stage. The kit's scan flop has no asynchronous reset and only an inverted
+output, so every flop uses a synchronous reset and the chains invert.
+
+Each pipeline stage and each bin has a clock gate (``clock_gate``, the kit's
+ICG with its test enable on ``scan_en``). A gate is forced open while its
+domain is in reset, so gated state is cleared too.
+
+Resets
+------
+
+Each domain has its own reset input, ``rst_n`` for the core and
+``reg_rst_n`` for the register side. Both edges of a reset input are
+synchronised into its domain by two flops (``reset_sync``). The
+synchronised reset first clears the domain's handshake outputs at a clock
+edge, and one cycle later resets the logic behind them. On release, the
+logic leaves reset one cycle after the synchroniser, and the handshake
+outputs may rise one cycle after that. The handshake outputs therefore
+never change between clock edges, and no port accepts a transfer while the
+logic behind it is in reset. In ``shift`` both domains are held out of
+reset.
+
+A core reset empties the input FIFO, the pipeline, the store ring, the
+block list and every bin, and returns the core registers to their
+defaults. Transfers that completed at the port in the two cycles before
+the handshake outputs fell are discarded. The register side keeps running.
+
+A register-side reset clears the bridge's register side, ``reg_ack``,
+``irq`` and ``idle``, and leaves the core running.
+
+The bridge crosses with a four-phase level handshake. Only the request and
+acknowledge levels and their synchronisers are reset. The address, write
+flag and write data held on the register side, and the read data held on
+the core side, have no reset and change only when a new access starts. The
+bridge's core side stays in reset for at least 24 ``clk`` cycles after the
+core reset asserts. In that time the register side either acts on an
+acknowledge that it has already sampled and withdraws its request, or it
+has not seen the acknowledge and keeps the request up, which the core then
+serves afresh after the reset. A read can therefore never return a mixture
+of the value before the reset and the value after it.
+
+Floorplan
+---------
+
+The die is a rectangle at 1.5:1 with the long side north. Utilization is
+the standard-cell area (logic, buffers, clock tree and taps, without fill
+and decap) divided by the core area left after the macros and their
+halos. The targets are 48% on the base revision and 52% on the final one.
+The outline is fixed at RTL freeze from the first routed base run and then
+frozen for both revisions.
+
+The 16 bin macros (84 um tall, 16.7 um wide, pins on one long face on M4)
+stand upright in two rows of eight at the east end. In each row they form
+four pairs, one macro in R0 and one in MY, whose pin faces look at each
+other across a vertical channel about 6 um wide. The channels hold each
+pair's write register, pointer logic and first read select. The fine stage
+sits west of the array at mid-height, the walker and coarse stage west of
+it, the block list between coarse and fine, setup and its store in the
+south-west and the line FIFO in the north-west corner under the line input
+pins. The bridge and the scan ports use the west edge.
+
+Signals route on M2 to M7. The power grid uses M1 and M2 rails, straps
+that reach every macro's M4 supply stripes, and M8 and M9 straps. The
+block's supply pins are its M9 straps.
+
+Timing budgets
+--------------
+
+The setup budget of a core path is 943 - 28 = 915 ps at the SS corner with
+5% on-chip variation. The bin read path spends 240 ps in the macro, leaving
+about 650 ps for the select and the wire to the capture register. The line
+input has 943 - 380 - 28 = 535 ps from the pin to its first flop, the read
+request 943 - 420 - 28 = 495 ps, and a read output 943 - 470 - 28 = 445 ps
+from the clock to the pin. Port budgets count from the mean clock arrival,
+so the port flops sit next to their pins and their clock arrives within
+5% of the period of the mean. The register port has 5 - 2.25 - 0.028 =
+2.72 ns on each side.
+
+Final revision
+--------------
+
+The final revision adds rectangular lines, selected per line by bit 126 of
+the line record. Setup gains a reciprocal square root of the squared
+length (table seed and one Newton step) and two multiplies that form the
+perpendicular half-width offsets. It is applied as a patch to a copy of
+the base RTL and built in the same outline with the same pins.
