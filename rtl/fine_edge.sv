@@ -1,0 +1,298 @@
+// Fine stage arithmetic of one edge, from the line record to the sample tests of a 4x4 block
+//
+// Values are taken at the centre of pixel (2, 2) of a 4x4 block, in eighths of a pixel. Every
+// sample lies a multiple of 8 plus a per-sample term away, so each sample slot is divided by 8
+// once per 8x8 block, and the tests add only -2 to +1 times A and B. A value is cut to the bits
+// that the offsets still to come can change. The bits above are kept one stage longer, where a
+// flag is formed from them that forces the value's sign onto the tests.
+module fine_edge
+  import line_coverage_pkg::*;
+(
+  input  logic line_clk,
+  input  logic corner_clk,
+  input  logic base_clk,
+  input  logic sub_clk,
+  input  logic sample_clk,
+  input  edge_t record_edge,
+  input  logic [1:0] corner_samples,
+  input  logic [3:0] pick_column,
+  input  logic [3:0] pick_row,
+  input  logic [3:0] sub_select,
+  input  logic sample_half,
+  output logic [3:0] accept,
+  output logic [4*FINE_WIDTH-1:0] pass
+);
+
+  localparam int ROWS = FINE_WIDTH / 4;
+
+  // Three to two compression of unsigned vectors
+  function automatic logic [67:0] compress(logic [33:0] x, logic [33:0] y, logic [33:0] z);
+    logic [33:0] sum;
+    logic [33:0] carry;
+    sum = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    return {sum, carry[32:0], 1'b0};
+  endfunction
+
+  // Line edge, with A + B added as it is read
+  logic signed [COEF_BITS-1:0] line_a;
+  logic signed [COEF_BITS-1:0] line_b;
+  logic signed [CONST_BITS-1:0] line_c;
+  logic signed [COEF_BITS:0] line_sum;
+
+  always_ff @(posedge line_clk) begin
+    line_a <= record_edge.a;
+    line_b <= record_edge.b;
+    line_c <= record_edge.c;
+    line_sum <= record_edge.a + record_edge.b;
+  end
+
+  // Corner: A*u + B*v of the 8x8 block in units of 64, kept in carry-save form. Each partial
+  // product has its sign bit flipped, which adds 2^30 and makes it non-negative, so the two
+  // vectors sum exactly to A*u + B*v + 2^33 in 34 bits.
+  logic [33:0] part [8];
+  logic [67:0] level_1a;
+  logic [67:0] level_1b;
+  logic [67:0] level_2a;
+  logic [67:0] level_2b;
+  logic [67:0] level_3;
+  logic [67:0] level_4;
+  logic [COEF_BITS-2:0] a_positive;
+  logic [COEF_BITS-2:0] b_positive;
+
+  logic [33:0] corner_partial;
+  logic [33:0] corner_carry;
+  logic signed [35:0] corner_reject;
+  logic signed [39:0] corner_centre;
+  logic signed [COEF_BITS:0] corner_sum;
+  logic signed [COEF_BITS-1:0] corner_a;
+  logic signed [COEF_BITS-1:0] corner_b;
+
+  for (genvar k = 0; k < 4; k++) begin : g_part
+    logic signed [30:0] column_part;
+    logic signed [30:0] row_part;
+
+    assign column_part = pick_column[k] ? (31'(line_a) <<< k) : '0;
+    assign row_part = pick_row[k] ? (31'(line_b) <<< k) : '0;
+    assign part[k] = {3'b000, ~column_part[30], column_part[29:0]};
+    assign part[k+4] = {3'b000, ~row_part[30], row_part[29:0]};
+  end
+
+  assign level_1a = compress(part[0], part[1], part[2]);
+  assign level_1b = compress(part[3], part[4], part[5]);
+  assign level_2a = compress(level_1a[67:34], level_1a[33:0], level_1b[67:34]);
+  assign level_2b = compress(level_1b[33:0], part[6], part[7]);
+  assign level_3 = compress(level_2a[67:34], level_2a[33:0], level_2b[67:34]);
+  assign level_4 = compress(level_3[67:34], level_3[33:0], level_2b[33:0]);
+
+  assign a_positive = line_a[COEF_BITS-1] ? '0 : line_a[COEF_BITS-2:0];
+  assign b_positive = line_b[COEF_BITS-1] ? '0 : line_b[COEF_BITS-2:0];
+
+  // The reject constant is floor(C'/32) + A*[A > 0] + B*[B > 0], the reject corner in units of 32,
+  // and the centre constant C' + 20A + 20B. Both take back the 2^33 of the carry-save sum.
+  always_ff @(posedge corner_clk) begin
+    corner_partial <= level_4[67:34];
+    corner_carry <= level_4[33:0];
+    corner_reject <= (line_c >>> 5) + $signed({1'b0, a_positive}) + $signed({1'b0, b_positive}) - (36'sd1 <<< 34);
+    corner_centre <= line_c + (line_sum <<< 4) + (line_sum <<< 2) - (40'sd1 <<< 39);
+    corner_sum <= line_sum;
+    corner_a <= line_a;
+    corner_b <= line_b;
+  end
+
+  // Base: reject value of the first 4x4 block in units of 32 and centre value of its pixel (2, 2)
+  logic [35:0] reject_full;
+  logic [39:0] centre_full;
+  logic signed [COEF_BITS+1:0] first_term;
+
+  logic signed [27:0] base_reject;
+  logic [7:0] base_reject_top;
+  logic signed [32:0] base_centre;
+  logic [6:0] base_centre_top;
+  logic signed [COEF_BITS+1:0] base_first;
+  logic signed [COEF_BITS+1:0] base_second;
+  logic signed [COEF_BITS:0] base_sum;
+  logic signed [COEF_BITS-1:0] base_a;
+  logic signed [COEF_BITS-1:0] base_b;
+
+  assign reject_full = {1'b0, corner_partial, 1'b0} + {1'b0, corner_carry, 1'b0} + corner_reject;
+  assign centre_full = {corner_partial, 6'b0} + {corner_carry, 6'b0} + corner_centre;
+
+  // Sample slots add +first, +second, -first, -second: 3A+B and 3B-A at 4x, 2A+2B in slots 0 and 2 at 2x
+  always_comb begin
+    if (corner_samples[1]) begin
+      first_term = (corner_a <<< 1) + corner_sum;
+    end
+    else if (corner_samples[0]) begin
+      first_term = corner_sum <<< 1;
+    end
+    else begin
+      first_term = '0;
+    end
+  end
+
+  always_ff @(posedge base_clk) begin
+    base_reject <= reject_full[27:0];
+    base_reject_top <= reject_full[35:28];
+    base_centre <= centre_full[32:0];
+    base_centre_top <= centre_full[39:33];
+    base_first <= first_term;
+    base_second <= (corner_b <<< 2) - corner_sum;
+    base_sum <= corner_sum;
+    base_a <= corner_a;
+    base_b <= corner_b;
+  end
+
+  // 4x4 block rejects, sub = 2*sy + sx adds sx*A + sy*B
+  logic signed [28:0] reject_right;
+  logic signed [28:0] reject_below;
+  logic signed [28:0] reject_diagonal;
+  logic [3:0] reject_clear;
+  logic reject_force;
+  logic centre_force;
+
+  assign reject_right = base_reject + base_a;
+  assign reject_below = base_reject + base_b;
+  assign reject_diagonal = base_reject + base_sum;
+
+  assign reject_clear[0] = ~base_reject[27];
+  assign reject_clear[1] = ~reject_right[28];
+  assign reject_clear[2] = ~reject_below[28];
+  assign reject_clear[3] = ~reject_diagonal[28];
+  assign reject_force = {base_reject_top, base_reject[27]} != {9{base_reject_top[7]}};
+  assign accept = reject_force ? {4{~base_reject_top[7]}} : reject_clear;
+
+  // Sub: per-slot value of the 8x8 block's first 4x4 block, divided by 8
+  logic signed [34:0] slot_full [4];
+
+  logic signed [29:0] sub_value [4];
+  logic [1:0] sub_top [4];
+  logic sub_force;
+  logic sub_negative;
+  logic signed [COEF_BITS:0] sub_sum;
+  logic signed [COEF_BITS-1:0] sub_a;
+  logic signed [COEF_BITS-1:0] sub_b;
+
+  assign slot_full[0] = base_centre + base_first;
+  assign slot_full[1] = base_centre + base_second;
+  assign slot_full[2] = base_centre - base_first;
+  assign slot_full[3] = base_centre - base_second;
+
+  assign centre_force = {base_centre_top, base_centre[32]} != {8{base_centre_top[6]}};
+
+  always_ff @(posedge sub_clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      sub_value[slot] <= slot_full[slot][32:3];
+      sub_top[slot] <= slot_full[slot][34:33];
+    end
+    sub_force <= centre_force;
+    sub_negative <= base_centre_top[6];
+    sub_sum <= base_sum;
+    sub_a <= base_a;
+    sub_b <= base_b;
+  end
+
+  // Sample: add 4 times the offset of the issued 4x4 block, and form the pixel offsets
+  logic signed [COEF_BITS:0] sub_offset;
+  logic signed [31:0] sample_full [4];
+
+  logic [3:0] value_force;
+  logic [3:0] value_negative;
+
+  logic signed [28:0] sample_value [4];
+  logic [2:0] sample_top [4];
+  logic [3:0] sample_force;
+  logic [3:0] sample_negative;
+  logic signed [COEF_BITS-1:0] sample_a;
+  logic signed [COEF_BITS-1:0] sample_b;
+  logic signed [COEF_BITS:0] sample_sum;
+  logic signed [COEF_BITS:0] sample_difference;
+  logic signed [COEF_BITS+1:0] sample_a_plus_two_b;
+  logic signed [COEF_BITS+1:0] sample_two_a_plus_b;
+  logic signed [COEF_BITS+1:0] sample_a_minus_two_b;
+  logic signed [COEF_BITS+1:0] sample_two_a_minus_b;
+
+  assign sub_offset = ({(COEF_BITS+1){sub_select[1]}} & (COEF_BITS+1)'(sub_a))
+                    | ({(COEF_BITS+1){sub_select[2]}} & (COEF_BITS+1)'(sub_b))
+                    | ({(COEF_BITS+1){sub_select[3]}} & sub_sum);
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_sample
+    assign sample_full[slot] = sub_value[slot] + (sub_offset <<< 2);
+    assign value_force[slot] = sub_force | ({sub_top[slot], sub_value[slot][29]} != {3{sub_top[slot][1]}});
+    assign value_negative[slot] = sub_force ? sub_negative : sub_top[slot][1];
+  end
+
+  always_ff @(posedge sample_clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      sample_value[slot] <= sample_full[slot][28:0];
+      sample_top[slot] <= sample_full[slot][31:29];
+      sample_force[slot] <= value_force[slot];
+      sample_negative[slot] <= value_negative[slot];
+    end
+    sample_a <= sub_a;
+    sample_b <= sub_b;
+    sample_sum <= sub_sum;
+    sample_difference <= sub_a - sub_b;
+    sample_a_plus_two_b <= sub_a + (sub_b <<< 1);
+    sample_two_a_plus_b <= (sub_a <<< 1) + sub_b;
+    sample_a_minus_two_b <= sub_a - (sub_b <<< 1);
+    sample_two_a_minus_b <= (sub_a <<< 1) - sub_b;
+  end
+
+  // Tests: a sample passes when its value plus (row - 2)*B + (column - 2)*A is not negative.
+  // A subtracted offset is added as its complement with a carry in the extra low bit.
+  logic [3:0] slot_force;
+  logic [3:0] slot_negative;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_force
+    assign slot_force[slot] = sample_force[slot] | ({sample_top[slot], sample_value[slot][28]} != {4{sample_top[slot][2]}});
+    assign slot_negative[slot] = sample_force[slot] ? sample_negative[slot] : sample_top[slot][2];
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_test_row
+    logic [1:0] row;
+
+    if (ROWS == 4) begin : g_full
+      assign row = 2'(r);
+    end
+    else begin : g_half
+      assign row = {sample_half, 1'(r)};
+    end
+
+    for (genvar column = 0; column < 4; column++) begin : g_test_column
+      logic signed [29:0] offset;
+      logic negate;
+
+      always_comb begin
+        unique case ({row, 2'(column)})
+          4'b00_00: offset = 30'(sample_sum) <<< 1;
+          4'b00_01: offset = 30'(sample_a_plus_two_b);
+          4'b00_10: offset = 30'(sample_b) <<< 1;
+          4'b00_11: offset = 30'(sample_a_minus_two_b);
+          4'b01_00: offset = 30'(sample_two_a_plus_b);
+          4'b01_01: offset = 30'(sample_sum);
+          4'b01_10: offset = 30'(sample_b);
+          4'b01_11: offset = 30'(sample_difference);
+          4'b10_00: offset = 30'(sample_a) <<< 1;
+          4'b10_01: offset = 30'(sample_a);
+          4'b10_10: offset = '0;
+          4'b10_11: offset = 30'(sample_a);
+          4'b11_00: offset = 30'(sample_two_a_minus_b);
+          4'b11_01: offset = 30'(sample_difference);
+          4'b11_10: offset = 30'(sample_b);
+          default: offset = 30'(sample_sum);
+        endcase
+      end
+
+      assign negate = row[1] ? (column < 2) : (column != 3);
+
+      for (genvar slot = 0; slot < 4; slot++) begin : g_test_slot
+        logic [30:0] total;
+
+        assign total = {30'(sample_value[slot]), 1'b1} + {offset ^ {30{negate}}, negate};
+        assign pass[4*(4*r+column)+slot] = slot_force[slot] ? ~slot_negative[slot] : ~total[30];
+      end
+    end
+  end
+
+endmodule
