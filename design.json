@@ -8,7 +8,6 @@
     "rtl/block_list.sv",
     "rtl/clock_gate.sv",
     "rtl/coarse_stage.sv",
-    "rtl/fine_compare.sv",
     "rtl/fine_edge.sv",
     "rtl/fine_stage.sv",
     "rtl/line_ingress.sv",
@@ -64,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=11",
+      "+test=full_bins",
+      "+test=register_change",
+      "+test=extreme_lines",
+      "+test=outside_window",
+      "+test=poll_bin",
+      "+test=list_backlog",
+      "+test=core_reset",
+      "+test=reset_sweep",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/specification.rst",
