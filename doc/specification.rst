@@ -199,7 +199,12 @@ transfer in the cycle its ready falls.
   `Resets`_ and the interface specification.
 
 ``FINE_WIDTH`` is 8 or 16. A width between them would leave lanes idle on
-a block's last cycle and deliver only 8 pixels per cycle.
+a block's last cycle and deliver only 8 pixels per cycle. The first full
+synthesis gave 89,222 cells at 16 and 84,505 at 8, so ``FINE_WIDTH`` is 8,
+the width nearest the planned 50,000 cells, and the fine stage evaluates two
+rows of a 4x4 block per cycle. Most of the fine stage's area is the per-block
+arithmetic and its pipeline registers, which do not scale with the width, so
+halving the width saves only 5% of the cells.
 
 Memories
 --------

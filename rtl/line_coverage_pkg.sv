@@ -2,7 +2,7 @@
 package line_coverage_pkg;
 
   // Sizing parameter: pixels evaluated per cycle by the fine stage (8 or 16)
-  localparam int FINE_WIDTH = 16;
+  localparam int FINE_WIDTH = 8;
 
   // Line record on line_data
   localparam int COORD_BITS = 24;
