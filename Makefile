@@ -30,11 +30,8 @@ coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
 
 # Everything that runs on each landing
-ci: check-cases
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff-ci
-	$(MAKE) ci-place
-	signoff run signoff/line_coverage.toml --early $(PLACED_ODB) --out build/signoff-early
-	$(MAKE) check-floorplan check-floorplan-negative
+ci:
+	scripts/ci.sh
 
 # Whole sign-off of the base revision from a clean checkout
 signoff: gds
