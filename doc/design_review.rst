@@ -46,8 +46,10 @@ First review
      - The list reads first whenever the fine stage's prefetch has room and
        writes otherwise. The bypass serves only an empty list, counting a
        read in flight. The line FIFO follows the same rule.
-     - ``test=list_backlog``: a wide line, then short tile-crossing lines,
-       with ``cycles_per_line`` and bin order checked across the change
+     - ``test=list_backlog``: a wide line leaves a backlog of about 100
+       entries, then short lines that each write two list entries (one of
+       them empty) drain it, with cycles per line held to what the fine
+       stage itself needs and bin order checked across the change
    * - DR-4
      - ``FINE_WIDTH`` = 12 evaluates a 16-pixel block in two cycles with
        idle lanes and delivers 8 pixels per cycle, as does every width

@@ -11,10 +11,19 @@ module line_coverage_tb;
   localparam real REG_HALF_PERIOD = 2.5;
   localparam real REG_FIRST_EDGE = 1.3;
   localparam real WATCHDOG_NS = 200000.0;
-  localparam int LINE_TIMEOUT = 20000;
-  localparam int DRAIN_TIMEOUT = 60000;
   localparam int REG_TIMEOUT = 400;
   localparam int IDLE_SETTLE = 8;
+
+  // Waits on the fine stage, longer at the narrow width
+  localparam int BLOCK_CYCLES = 16 / FINE_WIDTH;
+  localparam int LINE_TIMEOUT = 20000 * BLOCK_CYCLES;
+  localparam int DRAIN_TIMEOUT = 60000 * BLOCK_CYCLES;
+  localparam int IDLE_TIMEOUT = 600 * BLOCK_CYCLES;
+  localparam int GROUP_ROUNDS = 60 * BLOCK_CYCLES;
+
+  // Bounds on cycles per line
+  localparam real SETUP_CYCLES = 2.0;
+  localparam real BACKLOG_ALLOWANCE = 0.25;
 
   // Program opcodes
   localparam logic [7:0] OP_END = 8'h00;
@@ -34,6 +43,7 @@ module line_coverage_tb;
   localparam logic [7:0] OP_GROUP_BEGIN = 8'h0E;
   localparam logic [7:0] OP_GROUP_CHECK = 8'h0F;
   localparam logic [7:0] OP_PORT_CHECK = 8'h10;
+  localparam logic [7:0] OP_REG_POLL = 8'h11;
 
   // Reader modes
   localparam int READER_OFF = 0;
@@ -650,7 +660,7 @@ module line_coverage_tb;
     do begin
       @(posedge reg_clk);
       cycles++;
-      if (cycles > 600) fatal("idle did not rise");
+      if (cycles > IDLE_TIMEOUT) fatal("idle did not rise");
     end while (!idle);
   endtask
 
@@ -698,7 +708,7 @@ module line_coverage_tb;
       register_read(STATUS, status);
       if (status[0] && owed == 0) break;
       rounds++;
-      if (rounds > 60) fatal("group never drained");
+      if (rounds > GROUP_ROUNDS) fatal("group never drained");
     end
     reader_paused = 1'b0;
     reader_mode = saved_mode;
@@ -743,10 +753,13 @@ module line_coverage_tb;
 
   // Performance counters
   task automatic perf_end(input int kind, input bit figure, input logic [31:0] expected_lines,
-                          input logic [31:0] expected_pixels);
+                          input logic [31:0] expected_pixels, input logic [31:0] phase_blocks,
+                          input logic [31:0] phase_lines);
     logic [31:0] counter [6];
     real cpl;
     real ppc;
+    real fine_need;
+    real bound;
     for (int index = 0; index < 6; index++) begin
       register_read(SETUP_LINES + 8'(index), counter[index]);
     end
@@ -758,11 +771,24 @@ module line_coverage_tb;
     end
     cpl = counter[0] > 1 ? real'(counter[2] - counter[1]) / real'(counter[0] - 1) : 1.0e9;
     ppc = real'(counter[3]) / real'(counter[5] - counter[4] + 1);
+
+    // Fine-stage cycles per line of the program's own lines
+    fine_need = phase_lines > 0 ? real'(phase_blocks) * 16.0 / real'(FINE_WIDTH) / real'(phase_lines) : 0.0;
     case (kind)
-      PHASE_SETUP, PHASE_BACKLOG: begin
+      PHASE_SETUP: begin
         $display("%s: cycles_per_line %0.4f over %0d lines", test_name, cpl, counter[0]);
-        if (cpl > 2.0) error($sformatf("cycles_per_line %0.4f above 2.0", cpl));
+        if (fine_need > SETUP_CYCLES) begin
+          error($sformatf("phase lines need %0.2f fine cycles each, so the phase is not setup-bound", fine_need));
+        end
+        if (cpl > SETUP_CYCLES) error($sformatf("cycles_per_line %0.4f above %0.1f", cpl, SETUP_CYCLES));
         if (figure) cycles_per_line = cpl;
+      end
+      PHASE_BACKLOG: begin
+        // The allowance leaves about 100 cycles of stalls over the 400-odd lines of the window. A list
+        // that never drains takes one write every two cycles, so these two-entry lines then cost 4.
+        bound = (fine_need > SETUP_CYCLES ? fine_need : SETUP_CYCLES) + BACKLOG_ALLOWANCE;
+        $display("%s: cycles_per_line %0.4f over %0d lines, bound %0.2f", test_name, cpl, counter[0], bound);
+        if (cpl > bound) error($sformatf("cycles_per_line %0.4f above %0.2f", cpl, bound));
       end
       default: begin
         $display("%s: pixels_per_cycle %0.4f, %0d pixels in %0d cycles", test_name, ppc, counter[3],
@@ -1081,7 +1107,7 @@ module line_coverage_tb;
           reader_poll_bin = int'(payload[35:32]);
           reader_paused = 1'b0;
         end
-        OP_PERF_END: perf_end(int'(b), c[0], payload[31:0], payload[63:32]);
+        OP_PERF_END: perf_end(int'(b), c[0], payload[31:0], payload[63:32], payload[95:64], payload[127:96]);
         OP_REPORT: report();
         OP_CORE_RESET: begin
           core_reset_delay = int'(a);
@@ -1115,6 +1141,18 @@ module line_coverage_tb;
           clear_of_edges();
           line_valid = 1'b0;
           group_check();
+        end
+        OP_REG_POLL: begin
+          longint start;
+          start = cycle;
+          forever begin
+            register_read(c[7:0], rdata);
+            if ((rdata & payload[63:32]) == payload[31:0]) break;
+            if (cycle - start > longint'(a)) begin
+              fatal($sformatf("register %h still %h after %0d cycles, waiting for %h under mask %h", c[7:0], rdata,
+                              a, payload[31:0], payload[63:32]));
+            end
+          end
         end
         OP_PORT_CHECK: begin
           @(posedge reg_clk);
