@@ -4,7 +4,8 @@
 // sample lies a multiple of 8 plus a per-sample term away, so each sample slot is divided by 8
 // once per 8x8 block, and the tests add only -2 to +1 times A and B. A value is cut to the bits
 // that the offsets still to come can change. The bits above are kept one stage longer, where a
-// flag is formed from them that forces the value's sign onto the tests.
+// flag is formed from them that forces the value's sign onto the tests. The four 4x4 block tests
+// are registered with the base values, so the sub stage knows an 8x8 block's survivors on entry.
 module fine_edge
   import line_coverage_pkg::*;
 (
@@ -62,7 +63,7 @@ module fine_edge
 
   logic [33:0] corner_partial;
   logic [33:0] corner_carry;
-  logic signed [35:0] corner_reject;
+  logic [33:0] corner_reject;
   logic signed [39:0] corner_centre;
   logic signed [COEF_BITS:0] corner_sum;
   logic signed [COEF_BITS-1:0] corner_a;
@@ -89,24 +90,27 @@ module fine_edge
   assign b_positive = line_b[COEF_BITS-1] ? '0 : line_b[COEF_BITS-2:0];
 
   // The reject constant is floor(C'/32) + A*[A > 0] + B*[B > 0], the reject corner in units of 32,
-  // and the centre constant C' + 20A + 20B. Both take back the 2^33 of the carry-save sum.
+  // and the centre constant C' + 20A + 20B. The reject sums are taken modulo 2^34, where the doubled
+  // 2^33 of the carry-save sum vanishes and every value still fits. The centre constant takes it back.
   always_ff @(posedge corner_clk) begin
     corner_partial <= level_4[67:34];
     corner_carry <= level_4[33:0];
-    corner_reject <= (line_c >>> 5) + $signed({1'b0, a_positive}) + $signed({1'b0, b_positive}) - (36'sd1 <<< 34);
+    corner_reject <= 34'(line_c >>> 5) + 34'(a_positive) + 34'(b_positive);
     corner_centre <= line_c + (line_sum <<< 4) + (line_sum <<< 2) - (40'sd1 <<< 39);
     corner_sum <= line_sum;
     corner_a <= line_a;
     corner_b <= line_b;
   end
 
-  // Base: reject value of the first 4x4 block in units of 32 and centre value of its pixel (2, 2)
-  logic [35:0] reject_full;
+  // Base: centre value of pixel (2, 2) of the first 4x4 block, and the four 4x4 block tests.
+  // Block sub = 2*sy + sx adds sx*A + sy*B to the reject value, after one shared 3:2 step.
+  logic [67:0] reject_level;
+  logic [67:0] reject_sub [1:3];
+  logic [33:0] reject_term [1:3];
+  logic [33:0] reject_value [4];
   logic [39:0] centre_full;
   logic signed [COEF_BITS+1:0] first_term;
 
-  logic signed [27:0] base_reject;
-  logic [7:0] base_reject_top;
   logic signed [32:0] base_centre;
   logic [6:0] base_centre_top;
   logic signed [COEF_BITS+1:0] base_first;
@@ -115,7 +119,17 @@ module fine_edge
   logic signed [COEF_BITS-1:0] base_a;
   logic signed [COEF_BITS-1:0] base_b;
 
-  assign reject_full = {1'b0, corner_partial, 1'b0} + {1'b0, corner_carry, 1'b0} + corner_reject;
+  assign reject_level = compress({corner_partial[32:0], 1'b0}, {corner_carry[32:0], 1'b0}, corner_reject);
+  assign reject_term[1] = 34'(corner_a);
+  assign reject_term[2] = 34'(corner_b);
+  assign reject_term[3] = 34'(corner_sum);
+  assign reject_value[0] = reject_level[67:34] + reject_level[33:0];
+
+  for (genvar sub = 1; sub < 4; sub++) begin : g_reject
+    assign reject_sub[sub] = compress(reject_level[67:34], reject_level[33:0], reject_term[sub]);
+    assign reject_value[sub] = reject_sub[sub][67:34] + reject_sub[sub][33:0];
+  end
+
   assign centre_full = {corner_partial, 6'b0} + {corner_carry, 6'b0} + corner_centre;
 
   // Sample slots add +first, +second, -first, -second: 3A+B and 3B-A at 4x, 2A+2B in slots 0 and 2 at 2x
@@ -132,8 +146,9 @@ module fine_edge
   end
 
   always_ff @(posedge base_clk) begin
-    base_reject <= reject_full[27:0];
-    base_reject_top <= reject_full[35:28];
+    for (int sub = 0; sub < 4; sub++) begin
+      accept[sub] <= ~reject_value[sub][33];
+    end
     base_centre <= centre_full[32:0];
     base_centre_top <= centre_full[39:33];
     base_first <= first_term;
@@ -142,25 +157,6 @@ module fine_edge
     base_a <= corner_a;
     base_b <= corner_b;
   end
-
-  // 4x4 block rejects, sub = 2*sy + sx adds sx*A + sy*B
-  logic signed [28:0] reject_right;
-  logic signed [28:0] reject_below;
-  logic signed [28:0] reject_diagonal;
-  logic [3:0] reject_clear;
-  logic reject_force;
-  logic centre_force;
-
-  assign reject_right = base_reject + base_a;
-  assign reject_below = base_reject + base_b;
-  assign reject_diagonal = base_reject + base_sum;
-
-  assign reject_clear[0] = ~base_reject[27];
-  assign reject_clear[1] = ~reject_right[28];
-  assign reject_clear[2] = ~reject_below[28];
-  assign reject_clear[3] = ~reject_diagonal[28];
-  assign reject_force = {base_reject_top, base_reject[27]} != {9{base_reject_top[7]}};
-  assign accept = reject_force ? {4{~base_reject_top[7]}} : reject_clear;
 
   // Sub: per-slot value of the 8x8 block's first 4x4 block, divided by 8
   logic signed [34:0] slot_full [4];
@@ -172,6 +168,7 @@ module fine_edge
   logic signed [COEF_BITS:0] sub_sum;
   logic signed [COEF_BITS-1:0] sub_a;
   logic signed [COEF_BITS-1:0] sub_b;
+  logic centre_force;
 
   assign slot_full[0] = base_centre + base_first;
   assign slot_full[1] = base_centre + base_second;

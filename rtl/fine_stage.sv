@@ -1,10 +1,11 @@
 // Fine stage: sample coverage of the accepted 4x4 blocks, one bin entry per covered block
 //
-// The entry stage takes list entries in order, reads the line's edges from the setup store when a
-// line starts, and picks the entry's 8x8 blocks one per cycle. The corner, base and sub stages form
-// each 8x8 block's edge values and reject its 4x4 blocks, and the sub stage issues the accepted ones,
-// FINE_WIDTH pixels per cycle, to the sample tests. The mask stage writes covered blocks to a
-// two-entry output buffer, and the sub, sample and mask stages advance together while it has room.
+// List entries queue in a ring, and the entry stage issues their 8x8 blocks one per cycle while the
+// records of the waiting lines are read ahead from the setup store, on odd cycles, into a two-record
+// buffer. The corner and base stages form each 8x8 block's edge values and test its four 4x4 blocks,
+// and a block with no survivor leaves at the base stage. The sub stage issues the survivors to the
+// sample tests, FINE_WIDTH pixels per cycle, and the sub, sample and mask stages advance together
+// while the two-entry output buffer has room.
 module fine_stage
   import line_coverage_pkg::*;
 (
@@ -38,56 +39,54 @@ module fine_stage
   localparam int HALVES = 16 / FINE_WIDTH;
   localparam int PASS_BITS = 4 * FINE_WIDTH;
 
-  // Entry queue
-  list_entry_t queue_entry [2];
-  logic [1:0] queue_fresh;
-  logic [1:0] queue_count;
-  logic [1:0] queue_count_next;
-  logic queue_push;
-  logic queue_pop;
-  logic line_open;
+  // Eight entries cover the wait for records, read at most one per two cycles, so a run of short
+  // lines does not back up into the block list, whose macro would then slow the coarse stage.
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int FETCH_DEPTH = QUEUE_DEPTH + 1;
+  localparam int FETCH_BITS = $clog2(FETCH_DEPTH + 1);
+  localparam int OWED_BITS = 5;
+
+  // An entry is fresh when it is the first of its line with blocks. An entry without blocks only
+  // frees its line's slot.
+  logic in_take;
+  logic in_empty;
   logic in_fresh;
+  logic line_open;
 
-  assign queue_push = in_valid & in_ready;
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
-
-  // An entry is fresh when it is the first of its line with blocks, so the line's edges must be read
-  assign in_fresh = (in_entry.blocks != '0) & ~line_open;
+  assign in_take = in_valid & in_ready;
+  assign in_empty = in_entry.blocks == '0;
+  assign in_fresh = ~in_empty & ~line_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
-      in_ready <= 1'b0;
       line_open <= 1'b0;
     end
-    else begin
-      queue_count <= queue_count_next;
-      in_ready <= queue_count_next != 2'd2;
-      if (queue_push) begin
-        line_open <= ~in_entry.last & (line_open | (in_entry.blocks != '0));
-      end
+    else if (in_take) begin
+      line_open <= ~in_entry.last & (line_open | ~in_empty);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop & (queue_count == 2'd2)) begin
-      queue_entry[0] <= queue_entry[1];
-      queue_fresh[0] <= queue_fresh[1];
-    end
-    else if (queue_push & ((queue_count == 2'd0) | (queue_pop & (queue_count == 2'd1)))) begin
-      queue_entry[0] <= in_entry;
-      queue_fresh[0] <= in_fresh;
-    end
-    if (queue_push & (queue_count_next == 2'd2)) begin
-      queue_entry[1] <= in_entry;
-      queue_fresh[1] <= in_fresh;
-    end
-  end
+  // Entry queue, a ring. Each entry carries the number of slots freed when it retires.
+  logic [TILE_BITS-1:0] queue_tile [QUEUE_DEPTH];
+  logic [15:0] queue_blocks [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_fresh;
+  logic [1:0] queue_frees [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_read;
+  logic [QUEUE_DEPTH-1:0] queue_write;
+  logic [QUEUE_DEPTH-1:0] queue_youngest;
+  logic [QUEUE_BITS:0] queue_count;
+  logic [QUEUE_BITS:0] queue_count_next;
+  logic queue_any;
+  logic queue_pop;
+  logic queue_push;
 
   // Entry stage
   logic entry_valid;
+  logic [TILE_BITS-1:0] entry_tile;
+  logic [15:0] entry_blocks;
   logic entry_fresh;
-  list_entry_t entry;
+  logic [1:0] entry_frees;
   logic [15:0] entry_lowest;
   logic [15:0] entry_rest;
   logic [3:0] entry_block;
@@ -95,118 +94,270 @@ module fine_stage
   logic entry_issue;
   logic entry_done;
   logic entry_load;
-  logic entry_valid_next;
-  logic entry_fresh_next;
-  logic [15:0] entry_blocks_next;
-  logic head_next_valid;
-  logic head_next_fresh;
-  logic [SLOT_BITS-1:0] head_next_slot;
-  logic entry_waits;
-  logic entry_leaves;
-  logic head_waits;
+  logic record_ready;
   logic line_switch;
-  logic read_valid;
   logic pick_ready;
 
-  assign entry_lowest = entry.blocks & (~entry.blocks + 16'd1);
-  assign entry_rest = entry.blocks & ~entry_lowest;
+  // An empty entry adds its free to the youngest entry still waiting, or frees at once when
+  // nothing waits. One that finds the youngest owing three frees is queued itself.
+  logic [1:0] fold_add;
+  logic [1:0] youngest_frees;
+  logic fold;
+  logic fold_queue;
+  logic fold_entry;
+  logic fold_now;
+
+  assign queue_any = queue_count != '0;
+  assign queue_youngest = {queue_write[0], queue_write[QUEUE_DEPTH-1:1]};
+
+  always_comb begin
+    youngest_frees = queue_any ? '0 : entry_frees;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      youngest_frees = youngest_frees | ((queue_any & queue_youngest[i]) ? queue_frees[i] : '0);
+    end
+  end
+
+  assign fold = in_take & in_empty & ~((queue_any | entry_valid) & (youngest_frees == 2'd3));
+  assign fold_queue = fold & queue_any;
+  assign fold_entry = fold & ~queue_any & entry_valid;
+  assign fold_now = fold & ~queue_any & ~entry_valid;
+  assign fold_add = {1'b0, in_entry.last};
+  assign queue_push = in_take & ~fold;
+  assign queue_count_next = queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_read <= QUEUE_DEPTH'(1);
+      queue_write <= QUEUE_DEPTH'(1);
+      in_ready <= 1'b0;
+    end
+    else begin
+      queue_count <= queue_count_next;
+      if (queue_pop) begin
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
+      end
+      if (queue_push) begin
+        queue_write <= {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]};
+      end
+      in_ready <= queue_count_next != (QUEUE_BITS+1)'(QUEUE_DEPTH);
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic write;
+    logic add;
+    logic queue_clk;
+    logic [TILE_BITS-1:0] tile;
+    logic [15:0] blocks;
+    logic fresh;
+    logic [1:0] frees;
+
+    assign write = queue_push & queue_write[i];
+    assign add = fold_queue & queue_youngest[i];
+
+    clock_gate u_queue_gate (
+      .clk     (clk),
+      .enable  (write | add | rst),
+      .scan_en (scan_en),
+      .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (write) begin
+        tile <= in_entry.tile;
+        blocks <= in_entry.blocks;
+        fresh <= in_fresh;
+        frees <= {1'b0, in_entry.last};
+      end
+      else begin
+        frees <= frees + fold_add;
+      end
+    end
+
+    assign queue_tile[i] = tile;
+    assign queue_blocks[i] = blocks;
+    assign queue_fresh[i] = fresh;
+    assign queue_frees[i] = frees;
+  end
+
+  // Entry stage: one 8x8 block per cycle, lowest first. A fresh entry waits for its line's record.
+  assign entry_lowest = entry_blocks & (~entry_blocks + 16'd1);
+  assign entry_rest = entry_blocks & ~entry_lowest;
 
   always_comb begin
     entry_block = '0;
     for (int i = 15; i >= 0; i--) begin
-      if (entry.blocks[i]) begin
+      if (entry_blocks[i]) begin
         entry_block = 4'(i);
       end
     end
   end
 
-  // A fresh entry waits for its line's edges, which the store returns one cycle after the read
-  assign entry_ready = entry_valid & (~entry_fresh | read_valid);
+  assign entry_ready = entry_valid & (entry_blocks != '0) & (~entry_fresh | record_ready);
   assign entry_issue = entry_ready & pick_ready;
-  assign entry_done = entry_issue & (entry_rest == '0);
-  assign entry_load = (queue_count != '0) & (~entry_valid | entry_done);
-  assign line_switch = entry_issue & entry_fresh;
+  assign entry_done = entry_valid & ((entry_blocks == '0) | (entry_issue & (entry_rest == '0)));
+  assign entry_load = queue_any & (~entry_valid | entry_done);
   assign queue_pop = entry_load;
-
-  always_comb begin
-    entry_valid_next = entry_valid;
-    entry_fresh_next = entry_fresh;
-    entry_blocks_next = entry.blocks;
-    if (entry_load) begin
-      entry_valid_next = 1'b1;
-      entry_fresh_next = queue_fresh[0];
-      entry_blocks_next = queue_entry[0].blocks;
-    end
-    else if (entry_done) begin
-      entry_valid_next = 1'b0;
-    end
-    else if (entry_issue) begin
-      entry_fresh_next = 1'b0;
-      entry_blocks_next = entry_rest;
-    end
-  end
-
-  // Queue head after this cycle
-  always_comb begin
-    head_next_valid = 1'b1;
-    head_next_fresh = queue_fresh[0];
-    head_next_slot = queue_entry[0].slot;
-    if (queue_pop ? (queue_count == 2'd2) : (queue_count == 2'd0)) begin
-      head_next_fresh = queue_fresh[1];
-      head_next_slot = queue_entry[1].slot;
-      if (queue_count == 2'd0) begin
-        head_next_valid = queue_push;
-        head_next_fresh = in_fresh;
-        head_next_slot = in_entry.slot;
-      end
-    end
-    else if (queue_pop) begin
-      head_next_valid = queue_push;
-      head_next_fresh = in_fresh;
-      head_next_slot = in_entry.slot;
-    end
-  end
-
-  // Store reads go out on odd cycles for the entry that will wait in the entry stage when the data
-  // returns: the entry stage's own entry, or the queue head when the entry stage is on its last
-  // block. Read data is used only in the cycle after the read, because setup may write the store
-  // at the end of that cycle, and a read that finds the pipeline stalled is repeated.
-  assign entry_waits = entry_valid_next & entry_fresh_next;
-  assign entry_leaves = ~entry_valid_next | ((entry_blocks_next & (entry_blocks_next - 16'd1)) == '0);
-  assign head_waits = ~entry_waits & entry_leaves & head_next_valid & head_next_fresh;
+  assign line_switch = entry_issue & entry_fresh;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
-      entry_fresh <= 1'b0;
+    end
+    else begin
+      entry_valid <= entry_load | (entry_valid & ~entry_done);
+    end
+  end
+
+  // Queue front, selected by the one-hot read position
+  logic [TILE_BITS-1:0] front_tile;
+  logic [15:0] front_blocks;
+  logic front_fresh;
+  logic [1:0] front_frees;
+
+  always_comb begin
+    front_tile = '0;
+    front_blocks = '0;
+    front_fresh = 1'b0;
+    front_frees = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      front_tile = front_tile | (queue_read[i] ? queue_tile[i] : '0);
+      front_blocks = front_blocks | (queue_read[i] ? queue_blocks[i] : '0);
+      front_fresh = front_fresh | (queue_read[i] & queue_fresh[i]);
+      front_frees = front_frees | (queue_read[i] ? queue_frees[i] : '0);
+    end
+  end
+
+  // Entry load, with a free folded into the last queued entry as it moves here
+  always_ff @(posedge clk) begin
+    if (entry_load) begin
+      entry_tile <= front_tile;
+      entry_blocks <= front_blocks;
+      entry_fresh <= front_fresh;
+      entry_frees <= front_frees + ((fold_queue & (queue_count == 1'b1)) ? fold_add : 2'd0);
+    end
+    else begin
+      if (entry_issue) begin
+        entry_blocks <= entry_rest;
+        entry_fresh <= 1'b0;
+      end
+      if (fold_entry) begin
+        entry_frees <= entry_frees + fold_add;
+      end
+    end
+  end
+
+  // Slot frees go out one per cycle in line order. A slot is freed when its line's last entry leaves
+  // the entry stage, because the line registers hold the record from then on.
+  logic [OWED_BITS-1:0] owed;
+  logic [OWED_BITS-1:0] owed_sum;
+  logic [2:0] retire_frees;
+
+  assign retire_frees = entry_done ? (3'(entry_frees) + (fold_entry ? 3'(fold_add) : 3'd0)) : 3'd0;
+  assign owed_sum = owed + OWED_BITS'(retire_frees) + OWED_BITS'(fold_now & in_entry.last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed <= '0;
+      slot_free <= 1'b0;
+    end
+    else begin
+      owed <= owed_sum - OWED_BITS'(owed_sum != '0);
+      slot_free <= owed_sum != '0;
+    end
+  end
+
+  // Record fetch: the slots of fresh entries whose records are not yet held, oldest first
+  logic [SLOT_BITS-1:0] fetch_slot [FETCH_DEPTH];
+  logic [FETCH_BITS-1:0] fetch_count;
+  logic [FETCH_BITS-1:0] fetch_kept;
+  logic fetch_push;
+  logic fetch_more;
+  logic fetch_issue;
+
+  // Record buffer: two records, taken in order at each line switch. The store is read on every odd
+  // cycle while a record is wanted. Read data is valid only in the cycle after the read, so it is
+  // kept if the buffer has room then and read again otherwise.
+  logic [1:0] record_count;
+  logic record_head;
+  logic record_tail;
+  logic record_keep;
+  logic read_valid;
+  line_record_t record_line;
+
+  // The kept record leaves the slot list at once, so the next read names the slot after it
+  assign record_keep = read_valid & (record_count != 2'd2);
+  assign fetch_push = in_take & in_fresh;
+  assign fetch_kept = fetch_count - FETCH_BITS'(record_keep);
+  assign fetch_more = (fetch_count > FETCH_BITS'(1)) | ((fetch_count == FETCH_BITS'(1)) & ~record_keep);
+  assign fetch_issue = ~phase & (fetch_more | fetch_push);
+  assign record_ready = record_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_count <= '0;
       store_re <= 1'b0;
       store_slot <= '0;
       read_valid <= 1'b0;
+      record_count <= '0;
+      record_head <= 1'b0;
+      record_tail <= 1'b0;
     end
     else begin
-      entry_valid <= entry_valid_next;
-      entry_fresh <= entry_fresh_next;
-      store_re <= ~phase & (entry_waits | head_waits);
-      store_slot <= entry_waits ? (entry_load ? queue_entry[0].slot : entry.slot) : head_next_slot;
+      fetch_count <= fetch_kept + FETCH_BITS'(fetch_push);
+      store_re <= fetch_issue;
+      if (fetch_issue) begin
+        if (~fetch_more) begin
+          store_slot <= in_entry.slot;
+        end
+        else if (record_keep) begin
+          store_slot <= fetch_slot[1];
+        end
+        else begin
+          store_slot <= fetch_slot[0];
+        end
+      end
       read_valid <= store_re;
+      record_count <= record_count + 2'(record_keep) - 2'(line_switch);
+      record_head <= record_head ^ line_switch;
+      record_tail <= record_tail ^ record_keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_load) begin
-      entry <= queue_entry[0];
-    end
-    else if (entry_issue) begin
-      entry.blocks <= entry_rest;
+    for (int i = 0; i < FETCH_DEPTH; i++) begin
+      if (record_keep & (i < FETCH_DEPTH - 1)) begin
+        fetch_slot[i] <= fetch_slot[i+1];
+      end
+      if (fetch_push & (FETCH_BITS'(i) == fetch_kept)) begin
+        fetch_slot[i] <= in_entry.slot;
+      end
     end
   end
 
-  // Pick register: one 8x8 block, or an empty entry that only frees its slot
+  for (genvar i = 0; i < 2; i++) begin : g_record
+    logic record_clk;
+    line_record_t held;
+
+    clock_gate u_record_gate (
+      .clk     (clk),
+      .enable  ((record_keep & (record_tail == 1'(i))) | rst),
+      .scan_en (scan_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      held <= store_rdata[$bits(line_record_t)-1:0];
+    end
+  end
+
+  assign record_line = record_head ? g_record[1].held : g_record[0].held;
+
+  // Pick register: one 8x8 block
   logic pick_valid;
   logic [TILE_BITS-1:0] pick_tile;
   logic [3:0] pick_block;
-  logic pick_empty;
-  logic pick_free;
   logic corner_ready;
 
   assign pick_ready = ~pick_valid | corner_ready;
@@ -222,26 +373,28 @@ module fine_stage
 
   always_ff @(posedge clk) begin
     if (entry_issue) begin
-      pick_tile <= entry.tile;
+      pick_tile <= entry_tile;
       pick_block <= entry_block;
-      pick_empty <= entry.blocks == '0;
-      pick_free <= entry.last & (entry_rest == '0);
     end
   end
 
-  // Stage handshakes
+  // Stage handshakes. A base block whose 4x4 blocks all fail leaves without entering the sub stage.
   logic corner_valid;
   logic base_valid;
+  logic base_pass;
   logic sub_valid;
   logic sample_valid;
   logic base_ready;
   logic sub_take;
   logic sub_last;
-  logic sub_emit;
   logic advance;
+  logic [3:0] edge_accept [4];
+  logic [3:0] accept_all;
 
+  assign accept_all = edge_accept[0] & edge_accept[1] & edge_accept[2] & edge_accept[3];
+  assign base_pass = base_valid & (accept_all != '0);
   assign corner_ready = ~corner_valid | base_ready;
-  assign base_ready = ~base_valid | sub_take;
+  assign base_ready = ~base_pass | sub_take;
   assign sub_take = ~sub_valid | (advance & sub_last);
 
   always_ff @(posedge clk) begin
@@ -259,10 +412,10 @@ module fine_stage
         base_valid <= corner_valid;
       end
       if (sub_take) begin
-        sub_valid <= base_valid;
+        sub_valid <= base_pass;
       end
       if (advance) begin
-        sample_valid <= sub_emit;
+        sample_valid <= sub_valid;
       end
     end
   end
@@ -297,56 +450,46 @@ module fine_stage
 
   clock_gate u_sub_gate (
     .clk     (clk),
-    .enable  ((base_valid & sub_take) | rst),
+    .enable  ((base_pass & sub_take) | rst),
     .scan_en (scan_en),
     .gclk    (sub_clk)
   );
 
   clock_gate u_sample_gate (
     .clk     (clk),
-    .enable  ((sub_emit & advance) | rst),
+    .enable  ((sub_valid & advance) | rst),
     .scan_en (scan_en),
     .gclk    (sample_clk)
   );
 
   // Line record
-  line_record_t store_record;
   logic [TAG_BITS-1:0] line_tag;
   logic [1:0] line_samples;
 
-  assign store_record = store_rdata[$bits(line_record_t)-1:0];
-
   always_ff @(posedge line_clk) begin
-    line_tag <= store_record.tag;
-    line_samples <= store_record.samples;
+    line_tag <= record_line.tag;
+    line_samples <= record_line.samples;
   end
 
   // Corner, base and sub stage fields
   logic [TILE_BITS-1:0] corner_tile;
   logic [3:0] corner_block;
-  logic corner_empty;
-  logic corner_free;
   logic [TAG_BITS-1:0] corner_tag;
   logic [1:0] corner_samples;
 
   logic [TILE_BITS-1:0] base_tile;
   logic [3:0] base_block;
-  logic base_empty;
-  logic base_free;
   logic [TAG_BITS-1:0] base_tag;
   logic [1:0] base_samples;
 
   logic [TILE_BITS-1:0] sub_tile;
   logic [3:0] sub_block;
-  logic sub_free;
   logic [TAG_BITS-1:0] sub_tag;
   logic [1:0] sub_samples;
 
   always_ff @(posedge corner_clk) begin
     corner_tile <= pick_tile;
     corner_block <= pick_block;
-    corner_empty <= pick_empty;
-    corner_free <= pick_free;
     corner_tag <= line_tag;
     corner_samples <= line_samples;
   end
@@ -354,8 +497,6 @@ module fine_stage
   always_ff @(posedge base_clk) begin
     base_tile <= corner_tile;
     base_block <= corner_block;
-    base_empty <= corner_empty;
-    base_free <= corner_free;
     base_tag <= corner_tag;
     base_samples <= corner_samples;
   end
@@ -363,19 +504,16 @@ module fine_stage
   always_ff @(posedge sub_clk) begin
     sub_tile <= base_tile;
     sub_block <= base_block;
-    sub_free <= base_free;
     sub_tag <= base_tag;
     sub_samples <= base_samples;
   end
 
   // Edge arithmetic
-  logic [3:0] edge_accept [4];
   logic [PASS_BITS-1:0] edge_pass [4];
   logic [3:0] sub_pending;
   logic [3:0] sub_current;
   logic sub_half;
   logic [3:0] sub_rest;
-  logic [3:0] accept_all;
   logic [1:0] sub_index;
   logic sample_half;
 
@@ -386,7 +524,7 @@ module fine_stage
       .base_clk       (base_clk),
       .sub_clk        (sub_clk),
       .sample_clk     (sample_clk),
-      .record_edge    (store_record.edges[i]),
+      .record_edge    (record_line.edges[i]),
       .corner_samples (corner_samples),
       .pick_column    ({pick_tile[1:0], pick_block[1:0]}),
       .pick_row       ({pick_tile[3:2], pick_block[3:2]}),
@@ -399,11 +537,9 @@ module fine_stage
 
   // Sub stage: issues the accepted 4x4 blocks of one 8x8 block in order. The block in issue is
   // held one-hot, so the sample step selects its offset without decoding.
-  assign accept_all = base_empty ? '0 : (edge_accept[0] & edge_accept[1] & edge_accept[2] & edge_accept[3]);
   assign sub_rest = sub_pending & ~sub_current;
   assign sub_index = {sub_current[2] | sub_current[3], sub_current[1] | sub_current[3]};
-  assign sub_last = (sub_rest == '0) & ((HALVES == 1) | sub_half | (sub_pending == '0));
-  assign sub_emit = sub_valid & ((sub_pending != '0) | (sub_free & sub_last));
+  assign sub_last = (sub_rest == '0) & ((HALVES == 1) | sub_half);
 
   always_ff @(posedge clk) begin
     if (sub_take) begin
@@ -412,7 +548,7 @@ module fine_stage
       sub_half <= 1'b0;
     end
     else if (advance) begin
-      if ((HALVES == 2) & ~sub_half & (sub_pending != '0)) begin
+      if ((HALVES == 2) & ~sub_half) begin
         sub_half <= 1'b1;
       end
       else begin
@@ -427,8 +563,6 @@ module fine_stage
   logic [TILE_BITS-1:0] sample_tile;
   logic [2:0] sample_block_x;
   logic [2:0] sample_block_y;
-  logic sample_empty;
-  logic sample_free;
   logic [TAG_BITS-1:0] sample_tag;
   logic [1:0] sample_samples;
 
@@ -436,8 +570,6 @@ module fine_stage
     sample_tile <= sub_tile;
     sample_block_x <= {sub_block[1:0], sub_index[0]};
     sample_block_y <= {sub_block[3:2], sub_index[1]};
-    sample_empty <= sub_pending == '0;
-    sample_free <= sub_free & sub_last;
     sample_half <= sub_half;
     sample_tag <= sub_tag;
     sample_samples <= sub_samples;
@@ -450,8 +582,6 @@ module fine_stage
   logic [TILE_BITS-1:0] mask_tile;
   logic [2:0] mask_block_x;
   logic [2:0] mask_block_y;
-  logic mask_empty;
-  logic mask_free;
   logic mask_half;
   logic [TAG_BITS-1:0] mask_tag;
   logic [1:0] mask_samples;
@@ -468,8 +598,6 @@ module fine_stage
     mask_tile <= sample_tile;
     mask_block_x <= sample_block_x;
     mask_block_y <= sample_block_y;
-    mask_empty <= sample_empty;
-    mask_free <= sample_free;
     mask_half <= sample_half;
     mask_tag <= sample_tag;
     mask_samples <= sample_samples;
@@ -508,7 +636,7 @@ module fine_stage
 
     clock_gate u_partial_gate (
       .clk     (clk),
-      .enable  ((advance & mask_valid & ~mask_empty & ~mask_half) | rst),
+      .enable  ((advance & mask_valid & ~mask_half) | rst),
       .scan_en (scan_en),
       .gclk    (partial_clk)
     );
@@ -521,7 +649,7 @@ module fine_stage
     assign mask_final = mask_half;
   end
 
-  assign mask_write_any = advance & mask_valid & ~mask_empty & mask_final;
+  assign mask_write_any = advance & mask_valid & mask_final;
   assign mask_write = mask_write_any & (mask != '0);
 
   // Output buffer: head drives the bin queues, tail takes the skid
@@ -625,14 +753,17 @@ module fine_stage
   always_ff @(posedge clk) begin
     if (rst) begin
       eval <= 1'b0;
-      slot_free <= 1'b0;
     end
     else begin
-      eval <= advance & sub_emit & (sub_pending != '0);
-      slot_free <= advance & mask_valid & mask_free;
+      eval <= advance & sub_valid;
     end
   end
 
-  assign busy = (queue_count != '0) | entry_valid | pick_valid | corner_valid | base_valid | sub_valid | sample_valid | mask_valid | head_valid | tail_valid;
+  // Checks
+  assert property (@(posedge clk) disable iff (rst) ~store_re | phase);
+  assert property (@(posedge clk) disable iff (rst) fetch_count <= FETCH_BITS'(FETCH_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) owed_sum >= owed);
+
+  assign busy = queue_any | entry_valid | (owed != '0) | pick_valid | corner_valid | base_valid | sub_valid | sample_valid | mask_valid | head_valid | tail_valid;
 
 endmodule
