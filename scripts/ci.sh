@@ -1,43 +1,58 @@
 #!/usr/bin/env bash
-# The landing checks, one after another; prints a closing count
+# The landing checks; prints a closing count
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -30 "build/ci/$name.log"
-  fi
-}
-
 # A signoff verdict counts only when the run ends on an accepted verdict line
 verdict() {
   local log=$1
   shift
-  "$@" | tee "$log"
-  local status=${PIPESTATUS[0]}
+  "$@" > "$log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail|^SIGNOFF" "$log"
   [ "$status" -eq 0 ] && grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) " "$log"
 }
 
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+    tail -30 "build/ci/$name.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  "$@" > "build/ci/$name.log" 2>&1
+  record "$name" $?
+}
+
+# The bench and its mutants run beside the flow
+echo "=== function: signoff --only lock,design,bench,mutants (in the background)"
+verdict build/ci/function.signoff.log signoff run signoff/line_coverage.toml --only lock,design,bench,mutants -j 6 --out build/signoff-ci &
+function_job=$!
+
 step cases make check-cases
-step function verdict build/ci/function.verdict signoff run signoff/line_coverage.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci
+step floorplan-negative make check-floorplan-negative
 step place make ci-place NUM_CORES=8
 step place-negative make check-place-negative NUM_CORES=8
-step floorplan-negative make check-floorplan-negative
-step early verdict build/ci/early.verdict signoff run signoff/line_coverage.toml --early build/flow/results/asap7/line_coverage/base/3_place.odb --out build/signoff-early
+step early verdict build/ci/early.signoff.log signoff run signoff/line_coverage.toml --early build/flow/results/asap7/line_coverage/base/3_place.odb --out build/signoff-early
 step four-state scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v
 step four-state-negative bash -c '! scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v +no_reset'
+
+wait "$function_job"
+status=$?
+grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail|^SIGNOFF" build/ci/function.signoff.log > build/ci/function.log
+record function $status
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,75 @@
+# ORFS design configuration of line_coverage on ASAP7
+
+export BLOCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = line_coverage
+export DESIGN_NICKNAME = line_coverage
+export PLATFORM = asap7
+
+# Sources: the package first, then every other file in rtl/
+FLOW_RTL ?= rtl/line_coverage_pkg.sv $(filter-out rtl/line_coverage_pkg.sv,$(patsubst %,rtl/%,$(sort $(notdir $(wildcard $(BLOCK_ROOT)/rtl/*.sv)))))
+export VERILOG_FILES = $(foreach file,$(FLOW_RTL),$(if $(filter /%,$(file)),$(file),$(BLOCK_ROOT)/$(file)))
+export SDC_FILE = $(BLOCK_ROOT)/constraints/func.sdc
+
+# Macros
+MACROS = fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries and corners
+# The first Vt gives the flops and the clock tree.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# SystemVerilog packages and packed structs need the slang front end. The
+# stock adder map leaves the multipliers slow, and ABC's area script, which
+# maps for delay, takes more SLVT cells than the 25% allowed.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+
+# Outline
+# CORE_HEIGHT alone sets it. The height is rounded to an even number of rows,
+# so that the die is exactly 1.5:1 with the core on the site grid, and the
+# core keeps a margin of 0.864 um (16 sites, 18 M4 tracks) to the die.
+CORE_HEIGHT ?= 175
+CORE_ROWS := $(shell awk 'BEGIN { print 2 * int($(CORE_HEIGHT) / 0.54 + 0.5) }')
+OUTLINE := $(shell awk 'BEGIN { m = 0.864; h = $(CORE_ROWS) * 0.27; w = 1.5 * h + m; \
+  printf "%.3f %.3f %.3f %.3f %.3f %.3f", w + 2 * m, h + 2 * m, m, m, w + m, h + m }')
+export DIE_AREA = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = $(wordlist 3,6,$(OUTLINE))
+
+# Floorplan
+export FOOTPRINT_TCL = $(BLOCK_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_ROOT)/flow/floorplan.tcl
+export PDN_TCL = $(BLOCK_ROOT)/flow/pdn.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export BIN_CHANNEL = 6.0
+export SCAN_CHAINS = 16
+export SCAN_EXCLUDE = *u_sync*
+
+# Placement
+# Resizing and legalisation add to what global placement packs, and the local
+# density outside the bin array must stay at or below 60%. At 0.55 the cells
+# facing the setup store's 1,046 pins reached 60.4%.
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_ROOT)/flow/supplies.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
+export BLOCK_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
