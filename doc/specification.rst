@@ -198,6 +198,30 @@ transfer in the cycle its ready falls.
   The register port on ``reg_clk`` and the registers on ``clk``. See
   `Resets`_ and the interface specification.
 
+The units' register stages, as built:
+
+================  ==============================================================
+Unit              Stages
+================  ==============================================================
+``line_setup``    Holding register, then four stages of two cycles; about 10
+                  cycles from acceptance to the walker
+``tile_walker``   Input, test and issue registers; tiles 0 to 7 and 8 to 15 are
+                  tested in the two cycles a line stays
+``coarse_stage``  Three pipeline registers and a five-entry queue
+``fine_stage``    Entry, line, corner, base, sub, sample, mask and output stages
+``read_port``     Request, first chance, second chance, select and output; four
+                  cycles from acceptance to the transfer
+================  ==============================================================
+
+The fine stage keeps list entries in an eight-entry ring and folds an empty
+last-of-line entry into the entry before it, so it costs no cycle. It reads
+the setup store on every odd cycle while a record is wanted, into a
+two-record buffer, and frees a line's slot when the line's last entry
+leaves its entry stage, since the line registers hold the record from then
+on. An 8x8 block whose four 4x4 blocks are all rejected leaves at the base
+stage. A bypassed block-list entry may land in the prefetch buffer at the
+same edge as the last read from the macro, behind it, so order is kept.
+
 ``FINE_WIDTH`` is 8 or 16. A width between them would leave lanes idle on
 a block's last cycle and deliver only 8 pixels per cycle. The first full
 synthesis gave 89,222 cells at 16 and 84,505 at 8, so ``FINE_WIDTH`` is 8,

@@ -39,6 +39,36 @@ something follows the table.
      - \-
      - \-
      - 11,240
+   * - place-fw16
+     - 50c84cd
+     - global placement
+     - 89,222
+     - -106
+     - -16.5
+     - -11
+     - \-
+     - \-
+     - 11,751
+   * - place-area
+     - 278acd3
+     - global placement
+     - 103,696
+     - -489
+     - -51.1
+     - -10
+     - \-
+     - \-
+     - 12,374
+   * - place-fw8
+     - 278acd3
+     - global placement
+     - 84,505
+     - -293
+     - -48.4
+     - -11
+     - \-
+     - \-
+     - 11,240
 
 Sizing runs: synth-fw16 and synth-fw8
 -------------------------------------
@@ -55,3 +85,43 @@ arithmetic, the walker's and coarse stage's 64 square tests per cycle and
 the three-deep line record pipelines do not scale with the width, so the
 width moves only 5% of the cells. ``FINE_WIDTH`` is set to 8, the value
 nearest the plan, which makes the throughput bound 8 pixels per cycle.
+
+Placement runs: place-fw16, place-fw8 and place-area
+----------------------------------------------------
+
+All three are placed at a core height of 205 um (about 308 x 205 um), with
+scan flops, clock gates, 5% OCV and 28 ps of uncertainty, timed on ideal
+clocks with placement parasitics (``flow/report_timing.tcl``). Worst setup
+slack by unit, in ps, with the number of failing endpoints:
+
+============  ==============  ==============  ==============
+Unit          place-fw16      place-fw8       place-area
+============  ==============  ==============  ==============
+fine stage    -106 (263)      -293 (458)      -10 (3)
+bin queues    -75 (134)       -52 (53)        -489 (507)
+coarse stage  -67 (117)       -102 (156)      met
+setup         -19 (21)        -56 (39)        met
+walker        -16 (8)         -52 (29)        met
+============  ==============  ==============  ==============
+
+The worst path of place-fw8 starts at the fine stage's row-pair select,
+which reaches 128 sample-term selects through six buffers (470 ps), and then
+runs a 20-cell chain of majority gates, the carry of one sample test mapped
+as a ripple::
+
+    u_fine.sample_half/QN           61.6
+    place21211/Y (BUFx10, fanout 65) 352.9
+    place21210/Y (BUFx3, fanout 42)  469.9
+    _110865_/Y (MAJx2) ... _110889_/Y (AO221x1)   1117.0
+    u_fine.mask_covered[23]/D       1171.7    slack -292.8
+
+The synthesis script's ABC pass maps without a delay target, so adders
+that the RTL leaves to synthesis become ripple chains. place-area reran
+synthesis with ABC's area script, which maps for depth first: the fine,
+coarse, setup and walker paths then close or nearly close, for 23% more
+cells, but the read port's 16-way select is mapped as AND5 and AO22 chains
+with 280 ps slews and the bin queues miss by 489 ps. The next runs take the
+depth-first mapping together with a copied select register per macro pair
+in the read port and per row pair in the fine stage, so that no select
+drives more than one region of the die. Neither fix has been run yet, so
+placed timing stays open in ``signoff/pending``.
