@@ -12,4 +12,4 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
-save_image -resolution [expr {$height / 700.0}] $::env(IMAGE_PNG)
+save_image -resolution [expr {$height / 450.0}] $::env(IMAGE_PNG)
