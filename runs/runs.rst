@@ -125,3 +125,41 @@ depth-first mapping together with a copied select register per macro pair
 in the read port and per row pair in the fine stage, so that no select
 drives more than one region of the die. Neither fix has been run yet, so
 placed timing stays open in ``signoff/pending``.
+
+Bench runs: the workload's cycles per line
+------------------------------------------
+
+The first bench run on the whole RTL (commit 5cfdb62, ``FINE_WIDTH`` 16)
+passed ten of eleven runs. The workload run stopped with::
+
+    ERROR at 901.309 ns, workload: cycles_per_line 2.1757 above 2.0
+
+``FINE_PIXELS`` matched the model exactly, so the fine stage evaluated the
+right blocks but lost cycles. Two kinds of line cost extra: one whose last
+tile keeps no 8x8 block, which ends with an empty last-of-line list entry,
+and one with an 8x8 block whose four 4x4 blocks are all rejected. Sixty
+copies of the first kind ran at 3.49 cycles per line. The fine stage now
+folds an empty last-of-line entry into the entry before it, prefetches the
+next line's record on every odd cycle into a two-record buffer, and drops a
+fully rejected 8x8 block at its base stage (commit 804fb6a).
+
+Setting ``FINE_WIDTH`` to 8 made three runs fail on premises of width 16:
+the workload's short lines evaluated up to two 4x4 blocks, which takes four
+cycles at width 8, the DR-3 run's tile-crossing lines likewise, and the
+full-bins run waited a fixed 900 cycles for a bin to fill. The generator now
+picks one-block lines for the setup-bound phase, the DR-3 run bounds its
+short lines by the fine stage's own need (an alternating list port still
+fails it at 4.38 against 2.25), and fixed waits became register polls
+(commit 6727a46).
+
+=====================  ==================  =================
+Figure                 commit 5cfdb62      commit 804fb6a
+=====================  ==================  =================
+``pixels_per_cycle``   16.000 (width 16)   8.000 (width 8)
+``cycles_per_line``    2.176               2.000
+``read_latency``       4                   4
+Runs passing           10 of 11            11 of 11
+=====================  ==================  =================
+
+Mutants (``signoff --only mutants``, 50 drawn) pass the bars with three
+survivors, listed in ``signoff/pending``.
