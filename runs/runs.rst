@@ -69,6 +69,16 @@ something follows the table.
      - \-
      - \-
      - 11,240
+   * - place-prefetch
+     - 804fb6a
+     - global placement
+     - 92,229
+     - -107
+     - -2.45
+     - -6
+     - \-
+     - \-
+     - 11,582
 
 Sizing runs: synth-fw16 and synth-fw8
 -------------------------------------
@@ -163,3 +173,21 @@ Runs passing           10 of 11            11 of 11
 
 Mutants (``signoff --only mutants``, 50 drawn) pass the bars with three
 survivors, listed in ``signoff/pending``.
+
+Placement run: place-prefetch
+-----------------------------
+
+The fine stage with its record prefetch (commit 804fb6a) adds 7,700 cells
+(92,229 in all) but places far better: at a placement density of 0.50 the
+worst slack is -107 ps and the total -2.45 ns, with 38 failing endpoints in
+the fine stage and 2 in the bin queues (-31 ps). Utilization by the
+specification's definition is 39.3% (13,526 um2 of cells and taps over
+34,405 um2), the peak local density outside the bin array 54.6%, and SLVT
+13.2% of the cells. The die is 310.4 x 206.9 um.
+
+The worst path is the same kind as in place-fw8, shorter: the row-pair
+select ``u_fine.sample_half`` reaches its loads through four buffers
+(299 ps), and a sample test's carry runs through nine majority gates. The
+fix for the next run is in the RTL: select the row pair's terms one stage
+earlier, so the sample stage has no select, and leave the sample tests'
+sums to a prefix structure.

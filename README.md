@@ -10,7 +10,7 @@ rectangular lines) on one outline and one pin placement.
 
 ![Placed base revision](doc/images/placed.png)
 
-The picture is the placed base revision of run place-fw8 (cells grey, macros
+The picture is the placed base revision of run place-prefetch (cells grey, macros
 green, the bin array at the east end, the line FIFO at the north-west, the
 setup store at the south-west and the block list in the middle, pins on the
 north and west edges).
@@ -20,20 +20,20 @@ north and west edges).
 The base revision's RTL, testbench, constraints and flow through global
 placement are in place. All eleven testbench runs pass on the RTL. The design is not signed off: clock tree, routing and
 the whole `signoff` run are still to come, and placed timing misses the clock
-by 293 ps. Every open item is listed in `signoff/pending`.
+by 107 ps. Every open item is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -293 ps, TNS -48.4 ns (placed, ideal clock) | place-fw8 |
-| Register clock | 5 ns | met (placed) | place-fw8 |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -107 ps, TNS -2.45 ns (placed, ideal clock) | place-prefetch |
+| Register clock | 5 ns | met (placed) | place-prefetch |
 | Cells | about 50,000 | 84,505 after synthesis (92,229 with the fine stage's record prefetch) | synth-fw8 |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | bench workload |
 | `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
 | `read_latency_cycles` | at most 4 | 4 | bench workload |
-| Outline | 1.5:1, long side north | 1.5:1, core height 205 um | place-fw8 |
-| Utilization | 48% base, 52% final | not measured yet (outline set at RTL freeze) | |
-| SLVT share | at most 25% of cells | not measured yet | |
+| Outline | 1.5:1, long side north | 1.5:1, die 310.4 x 206.9 um (trial) | place-prefetch |
+| Utilization | 48% base, 52% final | 39.3% placed, before the clock tree and hold repair (outline set at RTL freeze) | place-prefetch |
+| SLVT share | at most 25% of cells | 13.2% placed | place-prefetch |
 | Static IR drop | 3% per rail | not run yet | |
 
 ## Layout of the repository
