@@ -67,5 +67,10 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
 | `make ci` | Case check, bench and mutants, flow through placement with its checks, `signoff --early`, four-state check |
 
+A clean checkout runs `bash .ci/run` in about an hour on this machine
+(synthesis 10 minutes, placement 40, the bench and its mutants 7 beside
+them), against an aim of 20 minutes; the last such run printed
+`ci: 8 passed, 0 failed`.
+
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
