@@ -261,8 +261,12 @@ module line_coverage_tb;
   endtask
 
   // Reset windows
-  // The handshake outputs are low from the fifth edge after a reset input falls until the
-  // fourth edge after it rises, counting edges strictly after the reset edge.
+  // The monitors sample each output just before an edge, so a value is seen one edge after it is set.
+  // The handshake outputs fall at the third edge after a reset input falls, or at the fourth when the
+  // fall comes too close to an edge for the synchroniser's first flop, so they are checked low from the
+  // fourth or the fifth edge. They stay low until the fourth edge after the input rises.
+  localparam real SYNC_SETUP_NS = 0.1;
+
   realtime core_fall_time = -1.0;
   realtime core_rise_time = -1.0;
   realtime register_fall_time = -1.0;
@@ -271,10 +275,13 @@ module line_coverage_tb;
   int core_rise_edges = 1000;
   int register_fall_edges = 1000;
   int register_rise_edges = 1000;
+  int core_fall_limit = 5;
+  int register_fall_limit = 5;
 
   always @(negedge rst_n) begin
     core_fall_time = $realtime;
     core_fall_edges = 0;
+    core_fall_limit = (clk_edge_time + clk_period - $realtime >= SYNC_SETUP_NS) ? 4 : 5;
   end
 
   always @(posedge rst_n) begin
@@ -285,6 +292,7 @@ module line_coverage_tb;
   always @(negedge reg_rst_n) begin
     register_fall_time = $realtime;
     register_fall_edges = 0;
+    register_fall_limit = (reg_edge_time + 2.0 * REG_HALF_PERIOD - $realtime >= SYNC_SETUP_NS) ? 4 : 5;
   end
 
   always @(posedge reg_rst_n) begin
@@ -293,11 +301,11 @@ module line_coverage_tb;
   end
 
   function automatic bit core_blocked();
-    return core_fall_edges >= 5 && (!rst_n || core_rise_edges <= 4);
+    return core_fall_edges >= core_fall_limit && (!rst_n || core_rise_edges <= 4);
   endfunction
 
   function automatic bit register_blocked();
-    return register_fall_edges >= 5 && (!reg_rst_n || register_rise_edges <= 4);
+    return register_fall_edges >= register_fall_limit && (!reg_rst_n || register_rise_edges <= 4);
   endfunction
 
   // Handshake outputs change only at rising edges of their own clock
