@@ -64,6 +64,7 @@ module line_coverage_tb;
   localparam logic [7:0] WITNESS = 8'h00;
   localparam logic [31:0] WITNESS_VALUE = 32'h2;
   localparam logic [7:0] SETUP_LINES = 8'h0A;
+  localparam logic [7:0] BIN_COUNT = 8'h10;
   localparam logic [31:0] ID_VALUE = 32'h4C430100;
 
   // Ports
@@ -690,8 +691,20 @@ module line_coverage_tb;
     end
     wait_reads_done();
     if (with_idle) wait_idle();
+    if (!group_active) check_bin_counts();
     reader_mode = READER_OFF;
     reader_paused = 1'b0;
+  endtask
+
+  // Every bin holds exactly the entries that were written to it and not yet read
+  task automatic check_bin_counts();
+    logic [31:0] count;
+    for (int b = 0; b < 16; b++) begin
+      register_read(BIN_COUNT + 8'(b), count);
+      if (count != 32'(expected_queue[b].size())) begin
+        error($sformatf("BIN_COUNT %0d reads %0d with %0d entries unread", b, count, expected_queue[b].size()));
+      end
+    end
   endtask
 
   // Lines of a group end up in bins as old-setting lines up to some line and new-setting lines from it on
