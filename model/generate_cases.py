@@ -35,6 +35,7 @@ OP_GROUP_BEGIN = 0x0E
 OP_GROUP_CHECK = 0x0F
 OP_PORT_CHECK = 0x10
 OP_REG_POLL = 0x11
+OP_BACKLOG = 0x12
 
 # Reader modes
 READER_OFF = 0
@@ -221,6 +222,10 @@ class Program:
 
     def register_reset(self, delay, cycles, offset_ps, access_at_release=True):
         self.op(OP_REG_RESET, a=delay, b=cycles, c=offset_ps, payload=int(access_at_release))
+
+    def backlog(self, bin_index, checked=True):
+        """From here every read of the bin must return an entry while the bench knows of three or more."""
+        self.op(OP_BACKLOG, b=int(checked), c=bin_index)
 
     def wait_reset(self):
         self.op(OP_WAIT_RESET)
@@ -593,6 +598,23 @@ def poll_bin(program):
             assert {tile for tile, _ in result.entries} == {0} and len(result.entries) == 64
         program.drain()
         program.perf_end(PHASE_POLL)
+
+    # A bin polled with a backlog while it is written again. Reads then take entries two at a time
+    # behind a write, and the count runs down through the whole lower half of its range.
+    for bin_index in (9, 15):
+        tx, ty = bin_index % 4, bin_index // 4
+        program.reader(READER_OFF)
+        program.write(CONTROL, 0)
+        for index in range(2):
+            tile_box(program, tx, ty, 1, 1, vertical=index == 1)
+        program.poll(BIN_COUNT + bin_index, program.pending_bins[bin_index], 0x1FF)
+        program.backlog(bin_index)
+        program.reader(READER_POLL, poll_bin=bin_index)
+        tile_box(program, tx, ty, 1, 1)
+        for _ in range(12):
+            medium_line(program, bins=[bin_index], entries=(2, 12))
+        program.drain()
+        program.backlog(bin_index, checked=False)
 
 
 def list_backlog(program):

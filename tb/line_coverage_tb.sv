@@ -44,6 +44,7 @@ module line_coverage_tb;
   localparam logic [7:0] OP_GROUP_CHECK = 8'h0F;
   localparam logic [7:0] OP_PORT_CHECK = 8'h10;
   localparam logic [7:0] OP_REG_POLL = 8'h11;
+  localparam logic [7:0] OP_BACKLOG = 8'h12;
 
   // Reader modes
   localparam int READER_OFF = 0;
@@ -339,6 +340,15 @@ module line_coverage_tb;
   logic [127:0] held_data = '0;
   int lines_accepted = 0;
 
+  // Bins read with a backlog: entries known to be held, from a BIN_COUNT read with the reader stopped.
+  // At the fine stage's rate a write comes at most every 16 / FINE_WIDTH cycles, so with a backlog of
+  // three or more and no bin full, writes can never take both cycles open to a read, and every read
+  // must return an entry.
+  localparam int BACKLOG_MARGIN = 3;
+
+  bit [15:0] backlog_checked = '0;
+  int backlog_known [16];
+
   // Reader settings
   int reader_mode = READER_OFF;
   bit reader_paused = 1'b0;
@@ -361,6 +371,7 @@ module line_coverage_tb;
       expected_queue[b].delete();
       received_queue[b].delete();
       inflight[b] = 0;
+      backlog_known[b] = 0;
     end
     request_bin.delete();
     request_cycle.delete();
@@ -459,6 +470,10 @@ module line_coverage_tb;
           if (ready_low_cycle < accepted && latency > read_latency_max) begin
             read_latency_max = latency;
           end
+          if (backlog_checked[b] && !cov_data[127] && BLOCK_CYCLES >= 2 && backlog_known[b] >= BACKLOG_MARGIN) begin
+            error($sformatf("bin %0d: no entry while it held at least %0d", b, backlog_known[b]));
+          end
+          if (cov_data[127] && backlog_known[b] > 0) backlog_known[b]--;
           if (cov_data[127]) begin
             if (cov_data[126:86] != '0) error("reserved bits of an entry are not 0");
             if (expected_queue[b].size() > 0) begin
@@ -1175,6 +1190,17 @@ module line_coverage_tb;
             end
           end
         end
+        OP_BACKLOG: begin
+          if (b[0]) begin
+            register_read(BIN_COUNT + 8'(c[3:0]), rdata);
+            backlog_known[c[3:0]] = int'(rdata[8:0]);
+            if (verbose) $display("bin %0d: backlog of %0d", c[3:0], rdata[8:0]);
+          end
+          else begin
+            backlog_known[c[3:0]] = 0;
+          end
+          backlog_checked[c[3:0]] = b[0];
+        end
         OP_PORT_CHECK: begin
           @(posedge reg_clk);
           if (payload[2] && irq != payload[0]) error($sformatf("irq %0d, expected %0d", irq, payload[0]));
@@ -1191,6 +1217,7 @@ module line_coverage_tb;
 
     wait (configured);
     for (int b = 0; b < 16; b++) inflight[b] = 0;
+    for (int b = 0; b < 16; b++) backlog_known[b] = 0;
     program_memory[0] = '1;
     $readmemh({"tests/cases/", test_name, ".program.hex"}, program_memory);
     $readmemh({"tests/cases/", test_name, ".expected.hex"}, expected_memory);
