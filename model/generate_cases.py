@@ -587,6 +587,22 @@ def outside_window(program):
     for index in range(16):
         program.read(BIN_COUNT + index, 0, 0x1FF)
 
+    # One line at a time from idle, with its entries held: idle must not rise until they are read
+    for index in range(8):
+        program.reader(READER_OFF)
+        program.write(IRQ_STATUS, 1)
+        if index % 2 == 0:
+            short_line(program, setup_bound, near_edge=index % 4 == 0)
+        else:
+            medium_line(program, entries=(2, 8))
+        last_bin = program.expected[-1] >> 88 & 0xF
+        program.poll(BIN_COUNT + last_bin, program.pending_bins[last_bin], 0x1FF)
+        program.read(IRQ_STATUS, 0, 1)
+        program.port_check(irq=0, idle=0)
+        program.reader(READER_ROUND_ROBIN)
+        program.drain()
+        program.read(IRQ_STATUS, 1, 1)
+
 
 def poll_bin(program):
     program.reader(READER_POLL, poll_bin=0)
