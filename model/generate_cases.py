@@ -315,6 +315,40 @@ def two_list_entries(program):
     return accept
 
 
+def tile_margin_lines(program):
+    """Short lines that reach into a tile only near the reject corner of a side edge, passing the tile
+    test by 0 to 1023. There is one for every tile, side edge and quarter of that margin."""
+    rng = program.random
+    registers = program.unit.registers
+    wanted = {(tile, edge, step) for tile in range(16) for edge in (0, 1) for step in range(4)}
+    while wanted:
+        cx, cy = 32 * rng.randint(0, 4), 32 * rng.randint(0, 4)
+        x0, y0 = cx + rng.uniform(-1, 1), cy + rng.uniform(-1, 1)
+        angle = rng.uniform(0, 2 * math.pi)
+        length = rng.uniform(0.05, 1.0)
+        x1, y1 = x0 + length * math.cos(angle), y0 + length * math.sin(angle)
+        line = program.record(x0, y0, x1, y1, rng.uniform(0.05, 1.5))
+        program.tag -= 1
+        edges = setup(line, registers)
+        if edges is None:
+            continue
+        found = set()
+        for tile in range(16):
+            tu, tv = 256 * (tile % 4), 256 * (tile // 4)
+            for index in (0, 1):
+                edge = edges[index]
+                step = edge.value(tu + 256 * (edge.a > 0), tv + 256 * (edge.b > 0)) >> 8
+                if (tile, index, step) in wanted:
+                    found.add((tile, index, step))
+        if not found:
+            continue
+        covered = {tile for tile, _ in cover(line, registers).entries}
+        found = {item for item in found if item[0] in covered}
+        if found:
+            wanted -= found
+            program.line(line.x0, line.y0, line.x1, line.y1, line.width, raw=True)
+
+
 def random_line(program, gap=0, max_entries=60):
     rng = program.random
     while True:
@@ -539,11 +573,18 @@ def extreme_lines(program):
         program.line(top, bottom, bottom, bottom + 1, 0xFFFF, raw=True)
         program.drain()
 
-    # Very wide lines
+    # Very wide lines, and the widest from end to end of 16.8, whose side edges reach 2^35 in the window
     program.write(CONTROL, 1)
     program.line(-10.0, 64.0, 140.0, 64.0, 255.99)
     program.line(50.0, 50.0, 52.0, 53.0, 60.0)
     program.line(200.0, -20.0, 140.0, 20.0, 255.99)
+    program.line(bottom, fixed(64.0), top, fixed(64.0), 0xFFFF, raw=True)
+    program.line(fixed(40.0), top, fixed(90.0), bottom, 0xFFFF, raw=True)
+    program.drain()
+
+    # Side edges that just reach a tile
+    program.write(CONTROL, 2)
+    tile_margin_lines(program)
     program.drain()
 
     # Window at both ends of its range, with lines at the ends of 16.8
