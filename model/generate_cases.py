@@ -36,6 +36,7 @@ OP_GROUP_CHECK = 0x0F
 OP_PORT_CHECK = 0x10
 OP_REG_POLL = 0x11
 OP_BACKLOG = 0x12
+OP_CYCLES_CHECK = 0x13
 
 # Reader modes
 READER_OFF = 0
@@ -226,6 +227,9 @@ class Program:
     def backlog(self, bin_index, checked=True):
         """From here every read of the bin must return an entry while the bench knows of three or more."""
         self.op(OP_BACKLOG, b=int(checked), c=bin_index)
+
+    def cycles_check(self):
+        self.op(OP_CYCLES_CHECK)
 
     def wait_reset(self):
         self.op(OP_WAIT_RESET)
@@ -484,6 +488,7 @@ def register_change(program):
     program.read(0x3F, 0)
     program.write(CONTROL, 0xFFFFFFFD)
     program.read(CONTROL, 1)
+    program.cycles_check()
 
     # One change per group, written while the lines before it are still being set up
     changes = [(CONTROL, 2), (CONTROL, 0), (WINDOW_X, 32), (WINDOW_Y, 0xFFE0), (WINDOW_X, 0), (WINDOW_Y, 0)]
@@ -518,6 +523,15 @@ def register_change(program):
     for _ in range(10):
         medium_line(program)
     program.drain()
+
+    # Counters cleared while setup takes a line every two cycles, at four points of its rhythm
+    program.write(CONTROL, 0)
+    for delay in range(4):
+        program.write(PERF_CLEAR, 0, asynchronous=True, delay=20 + delay)
+        for _ in range(40):
+            short_line(program, setup_bound)
+        program.drain()
+        program.perf_end(PHASE_SETUP, check_lines=False)
 
 
 def extreme_lines(program):

@@ -45,6 +45,7 @@ module line_coverage_tb;
   localparam logic [7:0] OP_PORT_CHECK = 8'h10;
   localparam logic [7:0] OP_REG_POLL = 8'h11;
   localparam logic [7:0] OP_BACKLOG = 8'h12;
+  localparam logic [7:0] OP_CYCLES_CHECK = 8'h13;
 
   // Reader modes
   localparam int READER_OFF = 0;
@@ -66,6 +67,7 @@ module line_coverage_tb;
   localparam logic [31:0] WITNESS_VALUE = 32'h2;
   localparam logic [7:0] SETUP_LINES = 8'h0A;
   localparam logic [7:0] BIN_COUNT = 8'h10;
+  localparam logic [7:0] PERF_CYCLES = 8'h09;
   localparam logic [31:0] ID_VALUE = 32'h4C430100;
 
   // Ports
@@ -1083,6 +1085,24 @@ module line_coverage_tb;
     end
   endtask
 
+  // Two reads of PERF_CYCLES agree with the bench's cycle count within the jitter of the crossing
+  localparam int CYCLES_JITTER = 8;
+
+  task automatic cycles_check();
+    logic [31:0] first;
+    logic [31:0] second;
+    longint first_cycle;
+    longint elapsed;
+    register_read(PERF_CYCLES, first);
+    first_cycle = cycle;
+    repeat (50) @(posedge clk);
+    register_read(PERF_CYCLES, second);
+    elapsed = cycle - first_cycle;
+    if (longint'(second - first) < elapsed - CYCLES_JITTER || longint'(second - first) > elapsed + CYCLES_JITTER) begin
+      error($sformatf("PERF_CYCLES advanced by %0d over %0d cycles", second - first, elapsed));
+    end
+  endtask
+
   // Program
   task automatic run_program();
     int pc;
@@ -1201,6 +1221,7 @@ module line_coverage_tb;
           end
           backlog_checked[c[3:0]] = b[0];
         end
+        OP_CYCLES_CHECK: cycles_check();
         OP_PORT_CHECK: begin
           @(posedge reg_clk);
           if (payload[2] && irq != payload[0]) error($sformatf("irq %0d, expected %0d", irq, payload[0]));
