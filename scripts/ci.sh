@@ -36,9 +36,9 @@ step() {
   record "$name" $?
 }
 
-# The bench and its mutants run beside the flow
-echo "=== function: signoff --only lock,design,bench,mutants (in the background)"
-verdict build/ci/function.signoff.log signoff run signoff/line_coverage.toml --only lock,design,bench,mutants -j 6 --out build/signoff-ci &
+# The bench, its coverage and its mutants run beside the flow
+echo "=== function: signoff --only lock,design,bench,coverage,mutants (in the background)"
+verdict build/ci/function.signoff.log signoff run signoff/line_coverage.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci &
 function_job=$!
 
 step cases make check-cases

@@ -64,12 +64,14 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `bash .ci/run` | The test command: the checks run on every landing (`make ci`) |
 | `make cases` | Regenerate the test cases from the reference model |
 | `make bench` | The testbench on the RTL through `signoff` |
+| `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make ci` | Case check, bench and mutants, flow through placement with its checks, `signoff --early`, four-state check |
+| `make ci` | Case check, bench with its coverage and mutants, flow through placement with its checks, `signoff --early`, four-state check |
 
 A clean checkout runs `bash .ci/run` in about an hour on this machine
-(synthesis 10 minutes, placement 40, the bench and its mutants 7 beside
-them), against an aim of 20 minutes; the last such run printed
+(synthesis 10 minutes, placement 40, and beside them the bench, its
+coverage and its mutants in about 5), against an aim of 20 minutes. The
+last whole run, made before coverage joined the landing checks, printed
 `ci: 8 passed, 0 failed`.
 
 `build/` holds every generated file. Each flow stage reruns when the content
