@@ -191,3 +191,100 @@ select ``u_fine.sample_half`` reaches its loads through four buffers
 fix for the next run is in the RTL: select the row pair's terms one stage
 earlier, so the sample stage has no select, and leave the sample tests'
 sums to a prefix structure.
+
+Testbench strength: mutants and coverage
+----------------------------------------
+
+Both checks run on the RTL with ``signoff run --only mutants -j 6`` and
+``--only coverage``. On commit 58c4a59 the mutants check passed its bars
+but six of the 50 drawn mutants survived, three more than
+``signoff/pending`` listed::
+
+    survivor 5 (all): rtl/bin_queues.sv:168: 'req_bin[0] == retry_bin_low' stuck at 0, ... gen_pair_read[7].same_bin
+    survivor 6 (all): rtl/tile_walker.sv:180: u_walker.g_test[0].g_row[1].row_value[2] stuck at 0 ...
+    survivor 18 (all): rtl/reset_sync.sv:26: '~test_mode' stuck at 0, in the logic of u_bins.u_read_port.rst_hs
+    survivor 27 (all): rtl/bin_pointers.sv:49: u_bins.gen_bin[9].u_pointers.count_down_two[7] stuck at 1
+    survivor 97 (control): rtl/fine_stage.sv:767: u_fine.corner_valid stuck at 0 in ... u_fine.busy
+    survivor 107 (control): rtl/line_ingress.sv:34: ... rst inverted in 'line_ready | rst', ... u_ingress.u_gate_pin.enable
+
+Each was worked out from the interface specification to what it changes at
+the ports, and the bench gained a check or the cases gained stimulus.
+
+* 18 keeps the core's handshake outputs up until the core itself enters
+  reset, one edge later than the synchroniser should clear them. The bench
+  allowed the fourth edge for every reset. It now allows it only when
+  ``rst_n`` or ``reg_rst_n`` falls less than 100 ps before an edge, and
+  otherwise requires the outputs low from the third (commit 729e1ab).
+* 27 adds 128 to bin 9's count when two reads take entries in one cycle
+  with no write. No run did that at a count below 130, and no run compared
+  ``BIN_COUNT`` with the bench's own count after reading. Every drain now
+  compares all sixteen counts with the unread entries (commit 3dcf51a), and
+  ``poll_bin`` polls bins 9 and 15 with a backlog of 128 while they are
+  written again, which takes entries two at a time (commit 48384f7).
+* 5 makes a read of bins 14 or 15 that follows a retry of the same bin lose
+  its first cycle, so it is answered with no entry when a write takes its
+  second. The bench accepted any response without an entry. With a backlog
+  known from ``BIN_COUNT`` and no bin full, a write comes at most every
+  second cycle at ``FINE_WIDTH`` 8 and cannot take both cycles of a read, so
+  such a response is now an error (commit 48384f7).
+* 97 drops the corner stage from the idle term, so ``idle`` rises for one
+  cycle while a lone 8x8 block sits there. ``outside_window`` now sends
+  single lines from idle with the reader stopped and requires
+  ``IRQ_STATUS`` bit 0 and ``irq`` to stay 0 until the entries are read
+  (commit e91f453).
+* 6 lowers the value that the walker tests for edge 1 in tiles 6 and 14
+  by 1024 when bit 2 of its row sum is set, which wrongly rejects a tile
+  that the edge passes by less than that. No line came that close.
+  ``extreme_lines`` now has 128 short lines that enter a tile only at a
+  side edge's reject corner, passing the tile test by 0 to 1023, for every
+  tile, side edge and quarter of that margin (commit dd3da6b).
+
+107 is equivalent at the ports. ``pin_data`` in ``line_ingress`` is clocked
+through a gate enabled by ``line_ready | rst``, and the mutant enables it
+with ``line_ready | ~rst``, so outside reset it loads at every edge and in
+reset only while ``line_ready`` is high, which it never is then.
+``pin_data`` is read only through ``next_data``, and that is used only in
+the cycle after a line was taken at the pins (``take``, into the holding
+buffer, the FIFO or the bypass) or in an output-buffer load whose valid bit
+stays 0, which setup never accepts. ``take`` needs ``ready_last``, the
+``line_ready`` of the edge that loaded ``pin_data``, and both designs load
+the same line at that edge. The two designs therefore differ only in cycles
+in which nothing reads ``pin_data``. The check's proof does not finish
+within its time, so the mutant stays a survivor and its row stays in
+``signoff/pending``.
+
+Coverage on commit 58c4a59 missed two lines and seven branch arms: the
+read of ``PERF_CYCLES``, a ``PERF_CLEAR`` in the cycle of an accepted line,
+and the fine stage's forced-sign paths for an edge value beyond 2^32. All
+are reachable. ``register_change`` now compares two reads of
+``PERF_CYCLES`` with the bench's cycle count and clears the counters during
+a stream of setup-bound lines, and ``extreme_lines`` has two lines of width
+255.99 from end to end of 16.8 (commits dd3da6b and 97acc5d). The
+configuration needs no coverage settings and no exclusion.
+
+================================  ======================  ======================
+Figure                            commit 58c4a59          commit 97acc5d
+================================  ======================  ======================
+Mutants caught, all               26 of 30 (86.7%)        30 of 30 (100%)
+Mutants caught, control           18 of 20 (90%)          19 of 20 (95%)
+Proved equivalent                 3                       3
+Survivors                         6                       1 (107, equivalent)
+Lines covered                     965 of 967 (99.79%)     967 of 967 (100%)
+Branches covered                  392 of 399 (98.25%)     399 of 399 (100%)
+Mutants check time                271 s                   262 s
+Coverage check time               32 s                    30 s
+Eleven bench runs, wall time      1.4 s                   1.5 s
+================================  ======================  ======================
+
+In the landing checks, coverage runs in the same ``signoff`` call as the
+bench and the mutants. That call took 4 min 26 s with ``-j 6``, against
+4 min 24 s for the mutants alone, because coverage (36 s) runs beside them.
+
+Each new check was seen to fail: the reset-edge check on mutant 18, the
+backlog check on mutant 5, the idle-rose read on mutant 97, the tile-margin
+lines on mutant 6, the count check on an RTL copy whose ``BIN_COUNT`` 3
+reads one high, and the ``PERF_CYCLES`` check on a copy whose counter
+advances by 2. The backlog check rests on the fine stage's rate and is
+switched off at ``FINE_WIDTH`` 16, where writes may come every cycle. The
+third-edge rule assumes that a reset falling 100 ps before an edge meets
+the synchroniser's setup time.
