@@ -65,11 +65,21 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_ROOT)/flow/supplies.tcl
 
 # Clock tree
+# A BUFx12 tree on M5 wires. Levels are balanced across the per-stage and
+# per-bin clock gates. Timing repair waits for the tree's own SDC pass.
+export PRE_CTS_TCL = $(BLOCK_ROOT)/flow/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
-export BLOCK_SDC = $(SDC_FILE)
+export BLOCK_SDC = $(BLOCK_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 10
+# The stock metrics reports take minutes a stage and are not read.
+export SKIP_REPORT_METRICS = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(BLOCK_ROOT)/flow/final_rc.tcl

@@ -1,4 +1,4 @@
-# Cells and macros over the die, without the power grid and routing
+# Cells and macros over the die, without the power grid
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 gui::fit
 gui::set_display_controls "*" visible false
@@ -6,7 +6,9 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+# Routed databases show their signal wires.
+set routing [expr {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)}]
+gui::set_display_controls "Shape Types/Routing/*" visible $routing
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true

@@ -1,0 +1,6 @@
+# line_coverage, flow constraints (ps, fF)
+# The functional constraints with the scan enable left free. The flow then
+# sees the shift paths from each flop to the next one's scan input and
+# repairs their hold, which the shift mode checks at sign-off.
+source $::env(BLOCK_ROOT)/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,19 @@
+# Clock tree preparation
+
+# Clock wires are routed on M5, whose resistance is a third of the
+# platform's estimate.
+set_wire_rc -clock -layer M5
+
+# The tree builder gives macros a tree of their own, clocked well ahead of
+# the registers. The SRAM clock pins leave the clock net here and join the
+# register tree after it is built (flow/post_cts.tcl).
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend ::sram_clock_pins $iterm
+  $iterm disconnect
+}
+puts "cts_prepare: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
