@@ -281,12 +281,10 @@ module fine_stage
   // kept if the buffer has room then and read again otherwise.
   logic [1:0] record_count;
   logic record_head;
-  logic record_spare;
   logic record_tail;
   logic record_keep;
   logic read_valid;
-  line_record_t record_low;
-  line_record_t record_high;
+  line_record_t record_line;
 
   // The kept record leaves the slot list at once, so the next read names the slot after it
   assign record_keep = read_valid & (record_count != 2'd2);
@@ -304,7 +302,6 @@ module fine_stage
       read_valid <= 1'b0;
       record_count <= '0;
       record_head <= 1'b0;
-      record_spare <= 1'b1;
       record_tail <= 1'b0;
     end
     else begin
@@ -324,7 +321,6 @@ module fine_stage
       read_valid <= store_re;
       record_count <= record_count + 2'(record_keep) - 2'(line_switch);
       record_head <= record_head ^ line_switch;
-      record_spare <= record_spare ^ line_switch;
       record_tail <= record_tail ^ record_keep;
     end
   end
@@ -356,11 +352,7 @@ module fine_stage
     end
   end
 
-  // The head record is selected twice, for edges 0 and 1 by record_head and for the rest by its
-  // inverted copy record_spare, which halves each select's fanout. The copy is inverted because
-  // synthesis would merge a plain copy back into record_head.
-  assign record_low = record_head ? g_record[1].held : g_record[0].held;
-  assign record_high = record_spare ? g_record[0].held : g_record[1].held;
+  assign record_line = record_head ? g_record[1].held : g_record[0].held;
 
   // Pick register: one 8x8 block
   logic pick_valid;
@@ -475,8 +467,8 @@ module fine_stage
   logic [1:0] line_samples;
 
   always_ff @(posedge line_clk) begin
-    line_tag <= record_high.tag;
-    line_samples <= record_high.samples;
+    line_tag <= record_line.tag;
+    line_samples <= record_line.samples;
   end
 
   // Corner, base and sub stage fields
@@ -534,7 +526,7 @@ module fine_stage
       .base_clk       (base_clk),
       .sub_clk        (sub_clk),
       .sample_clk     (sample_clk),
-      .record_edge    ((i < 2) ? record_low.edges[i] : record_high.edges[i]),
+      .record_edge    (record_line.edges[i]),
       .corner_samples (corner_samples),
       .pick_column    ({pick_tile[1:0], pick_block[1:0]}),
       .pick_row       ({pick_tile[3:2], pick_block[3:2]}),
@@ -602,7 +594,6 @@ module fine_stage
   // Mask stage: samples that pass all four edges
   logic mask_valid;
   logic mask_clk;
-  logic [PASS_BITS-1:0] mask_pass [4];
   logic [PASS_BITS-1:0] mask_covered;
   logic [TILE_BITS-1:0] mask_tile;
   logic [2:0] mask_block_x;
@@ -618,12 +609,8 @@ module fine_stage
     .gclk    (mask_clk)
   );
 
-  // Each edge's results are registered on their own and combined behind the register, so the
-  // sample tests end next to their edge and not in one place that gathers all four.
   always_ff @(posedge mask_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      mask_pass[i] <= edge_pass[i];
-    end
+    mask_covered <= edge_pass[0] & edge_pass[1] & edge_pass[2] & edge_pass[3];
     mask_tile <= sample_tile;
     mask_block_x <= sample_block_x;
     mask_block_y <= sample_block_y;
@@ -640,8 +627,6 @@ module fine_stage
       mask_valid <= sample_valid;
     end
   end
-
-  assign mask_covered = mask_pass[0] & mask_pass[1] & mask_pass[2] & mask_pass[3];
 
   // Sample slots to mask bits: the second 2x sample is in slot 2
   logic [PASS_BITS-1:0] lane_mask;
