@@ -79,6 +79,26 @@ something follows the table.
      - \-
      - \-
      - 11,582
+   * - place-timing
+     - cb6763f
+     - global placement
+     - 88,952
+     - -103
+     - -4.23
+     - -4
+     - \-
+     - \-
+     - 11,834
+   * - place-timing-2
+     - c2c5791
+     - global placement
+     - 86,456
+     - -118
+     - -36.7
+     - -7
+     - \-
+     - \-
+     - 11,593
 
 Sizing runs: synth-fw16 and synth-fw8
 -------------------------------------
@@ -191,3 +211,97 @@ select ``u_fine.sample_half`` reaches its loads through four buffers
 fix for the next run is in the RTL: select the row pair's terms one stage
 earlier, so the sample stage has no select, and leave the sample tests'
 sums to a prefix structure.
+
+Placement runs: place-timing and place-timing-2
+-----------------------------------------------
+
+Both runs use the flow and synthesis settings of place-prefetch and change
+only the RTL. Area in the table is the synthesised chip area less the
+26,087 um2 of macros, which gives 12,148 um2 for place-prefetch.
+
+In place-prefetch the row-pair select ``u_fine.sample_half`` took 299 ps
+through four buffers to reach about 1,000 offset selects, and the read
+port's ``second_select`` took 362 ps through four buffers to the 128 AND
+gates of its bank before the data ran to the output register::
+
+    u_fine.sample_half/QN      79.3
+    place12822/Y (BUFx6f)     299.2
+    _123634_/Y (MAJx2)        481.5   first of seven MAJx2 in a row
+    u_fine.mask_covered[16]/D 993.9   slack -107.3
+
+    u_bins.u_read_port.second_select[13]/QN   69.8
+    place14015/Y (BUFx2, fanout 19)          362.4
+    _114557_/Y (AO221x1)                     556.6
+    u_bins.u_read_port.cov_data[34]/D        916.5   slack -30.6
+
+place-timing (commit cb6763f) picks the pixel offsets of the rows in issue
+at the sub stage and registers them, so each sample test starts from a
+flop with four loads and no select. The test arithmetic is unchanged. A
+bounded check of the old and new ``fine_edge`` (yosys ``sat``, all stage
+clocks tied, from any state) found the ``pass`` and ``accept`` outputs
+equal from the sixth cycle on, and failed as it should on a copy with one
+offset swapped. The edges take their block select from ``sub_current``
+(edges 0 and 1) and an inverted copy ``sub_skip`` (edges 2 and 3), and
+the row select from its own inverted copy ``sub_lower``. The read port
+holds each bank's second select twice, one copy per half word. The
+copies are inverted because yosys merges identical flops even when they
+carry a keep attribute. The testbench passes with 8.000 pixels per cycle,
+2.000 cycles per line and a read latency of 4.
+
+Both targeted paths went. The read select passes at +1.2 ps, and nothing
+starts at ``sample_half`` or ``sub_lower`` any more. The sample test's
+carry, however, is now mapped as a ripple of 20 MAJx2 cells, where it had
+seven to thirteen behind the select, and the worst slack barely moved::
+
+    u_fine.g_edge[0].u_edge.g_test_row[0].g_test_column[2].sample_term[1]/QN   76.5
+    _112657_/Y (MAJx2) ... _112673_/Y (MAJx2)                                  725.9
+    u_fine.mask_covered[25]/D                                                  989.1   slack -102.6
+
+The block select split shortened its buffer tree from 314 ps to 206 ps,
+and the adder behind it grew by about 160 ps. The synthesis script's ABC
+pass (``abc_speed.script``) maps and sizes against the worst path it finds
+itself, not against the clock. The flow's synthesis steps, repeated by
+hand with ``stime -p`` added to the ABC script, report ``Delay = 1314.18
+ps`` for the RTL of cb6763f, with the worst path ending at
+``u_fine.g_edge[0].u_edge.centre_full[36]``. Every other path may grow
+towards that depth while area is recovered, so a path that the RTL
+shortens is mapped deeper to match. OpenSTA on the synthesised netlist
+shows the effect: 34 groups of paths in five units lie between 90 and
+130 ps of slack, about 780 ps deep before any wire.
+
+place-timing-2 (commit c2c5791) registered each edge's pass bits in the
+mask stage, ANDing them behind the register, and selected the head record
+for edges 2 and 3 through an inverted copy of ``record_head``. ABC's worst
+path moved to a 25-cell path ending at a 128-bit multiplexer, at 1406.24
+ps, and the design was mapped deeper with it. Every unit's worst slack
+fell by 15 to 76 ps and the total went from -4.2 to -36.7 ns. The read
+select alone improved, to +37.5 ps. The change was taken back (commit
+48171e0), so the branch holds the RTL of place-timing.
+
+Worst setup slack by unit in ps, with the number of failing endpoints:
+
+============  ==============  ==============  ==============
+Unit          place-prefetch  place-timing    place-timing-2
+============  ==============  ==============  ==============
+fine stage    -107 (38)       -103 (97)       -118 (469)
+bin queues    -31 (2)         -70 (46)        -103 (258)
+coarse stage  met             -30 (9)         -106 (165)
+walker        met             met             -59 (52)
+setup         met             met             -36 (52)
+ingress       met             met             -2 (5)
+============  ==============  ==============  ==============
+
+The failing paths of place-timing are the sample tests' carries (-103),
+the read port's ``retry_bin_low`` and ``req_bin`` to the bin pointers
+(-70), the line constants ``line_c`` to ``corner_centre`` (-69),
+``sub_current`` to the sub stage's slot sums (-62) and ``record_head`` to
+``line_sum`` (-48). Each is 700 to 800 ps of mapped logic with 150 to
+250 ps of wire and buffers on top. With the mapping as it is, the RTL can
+trade one of these against another but cannot bring them all under the
+clock. Placed timing stays open in ``signoff/pending``.
+
+Not measured: utilization and SLVT share of place-timing, whose database
+was overwritten by place-timing-2 (place-timing-2 gives 38.5% and 9.6%
+SLVT of 100,198 cells). No clock tree, routing or mutant run was made on
+the new RTL.
+

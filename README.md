@@ -20,13 +20,13 @@ north and west edges).
 The base revision's RTL, testbench, constraints and flow through global
 placement are in place. All eleven testbench runs pass on the RTL. The design is not signed off: clock tree, routing and
 the whole `signoff` run are still to come, and placed timing misses the clock
-by 107 ps. Every open item is listed in `signoff/pending`.
+by 103 ps. Every open item is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -107 ps, TNS -2.45 ns (placed, ideal clock) | place-prefetch |
-| Register clock | 5 ns | met (placed) | place-prefetch |
-| Cells | about 50,000 | 84,505 after synthesis (92,229 with the fine stage's record prefetch) | synth-fw8 |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -103 ps, TNS -4.23 ns (placed, ideal clock) | place-timing |
+| Register clock | 5 ns | met (placed) | place-timing |
+| Cells | about 50,000 | 88,952 after synthesis | place-timing |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | bench workload |
 | `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
