@@ -402,3 +402,42 @@ was overwritten by place-timing-2 (place-timing-2 gives 38.5% and 9.6%
 SLVT of 100,198 cells). No clock tree, routing or mutant run was made on
 the new RTL.
 
+
+Clock tree runs: where the SRAMs are clocked
+--------------------------------------------
+
+All runs start from the place-prefetch database. The tree builder takes
+the SRAM clock pins into a macro tree of their own, so they leave the clock
+net before the tree is built and join the register tree afterwards
+(``flow/cts_prepare.tcl``, ``flow/sram_clock.tcl``). The question was where.
+Arrivals are at SS with placement parasitics, in ps.
+
+================================  =========  ==========  =============================
+SRAM clock taken from             SRAMs      Registers   Result before repair
+================================  =========  ==========  =============================
+nearest ungated register leaf     510-735    mean 531    setup -142, 370 skew, 383 slew
+a buffer on the leaf's parent     485-673    mean 531    hold -113 at 6,571 endpoints
+the data registers' gate input    382-490    mean 478    SRAMs 45-120 ahead of data
+================================  =========  ==========  =============================
+
+On the nearest leaf the upper bins hung 80 to 100 um from their buffer, and
+the read data arrived 370 ps late. With a buffer of its own beside each pin
+the slew was cured, but the bins' write data comes from the pair registers,
+which sit behind the pair clock gates and are clocked about 80 ps ahead of
+the mean. The fakeram's 50 ps hold time then failed at every data pin::
+
+    u_bins.gen_pair[3].entry[73]/CLK       448.9
+    u_bins.gen_bank[6].u_bank.u_macro/clk  677.3   library hold time 50.0
+    slack -159.4 (before repair, SS)
+
+Each SRAM now takes its clock beside the clock gate of the registers that
+drive its write data, through one buffer. It is clocked by the gate and the
+subtree ahead of those registers, so its inputs hold without delay cells and
+its read data gains the same time. The clk tree is 68 leaf buffers deep in
+BUFx12 on M5 wires. The tree builder balances the ungated registers against
+the gated ones with seven delay buffers at their root.
+
+After the SDC is read again and timing is repaired (commit d34519a), setup
+misses by 58 ps at 33 endpoints, all of them the fine stage's sample test,
+and hold is met with 4,814 buffers, most of them on the shift paths into
+scan inputs, which the flow SDC leaves enabled.
