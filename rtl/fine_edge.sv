@@ -19,7 +19,7 @@ module fine_edge
   input  logic [3:0] pick_column,
   input  logic [3:0] pick_row,
   input  logic [3:0] sub_select,
-  input  logic sub_half,
+  input  logic sample_half,
   output logic [3:0] accept,
   output logic [4*FINE_WIDTH-1:0] pass
 );
@@ -189,7 +189,7 @@ module fine_edge
     sub_b <= base_b;
   end
 
-  // Sample: add 4 times the offset of the issued 4x4 block
+  // Sample: add 4 times the offset of the issued 4x4 block, and form the pixel offsets
   logic signed [COEF_BITS:0] sub_offset;
   logic signed [31:0] sample_full [4];
 
@@ -200,6 +200,14 @@ module fine_edge
   logic [2:0] sample_top [4];
   logic [3:0] sample_force;
   logic [3:0] sample_negative;
+  logic signed [COEF_BITS-1:0] sample_a;
+  logic signed [COEF_BITS-1:0] sample_b;
+  logic signed [COEF_BITS:0] sample_sum;
+  logic signed [COEF_BITS:0] sample_difference;
+  logic signed [COEF_BITS+1:0] sample_a_plus_two_b;
+  logic signed [COEF_BITS+1:0] sample_two_a_plus_b;
+  logic signed [COEF_BITS+1:0] sample_a_minus_two_b;
+  logic signed [COEF_BITS+1:0] sample_two_a_minus_b;
 
   assign sub_offset = ({(COEF_BITS+1){sub_select[1]}} & (COEF_BITS+1)'(sub_a))
                     | ({(COEF_BITS+1){sub_select[2]}} & (COEF_BITS+1)'(sub_b))
@@ -218,24 +226,18 @@ module fine_edge
       sample_force[slot] <= value_force[slot];
       sample_negative[slot] <= value_negative[slot];
     end
+    sample_a <= sub_a;
+    sample_b <= sub_b;
+    sample_sum <= sub_sum;
+    sample_difference <= sub_a - sub_b;
+    sample_a_plus_two_b <= sub_a + (sub_b <<< 1);
+    sample_two_a_plus_b <= (sub_a <<< 1) + sub_b;
+    sample_a_minus_two_b <= sub_a - (sub_b <<< 1);
+    sample_two_a_minus_b <= (sub_a <<< 1) - sub_b;
   end
 
-  // Pixel offsets (row - 2)*B + (column - 2)*A of the rows in issue. They are picked here and
-  // registered, so the tests start from flops and the row select is not in their path. A
-  // subtracted offset is kept as its complement with a carry in the extra low bit.
-  logic signed [COEF_BITS:0] sub_difference;
-  logic signed [COEF_BITS+1:0] sub_a_plus_two_b;
-  logic signed [COEF_BITS+1:0] sub_two_a_plus_b;
-  logic signed [COEF_BITS+1:0] sub_a_minus_two_b;
-  logic signed [COEF_BITS+1:0] sub_two_a_minus_b;
-
-  assign sub_difference = sub_a - sub_b;
-  assign sub_a_plus_two_b = sub_a + (sub_b <<< 1);
-  assign sub_two_a_plus_b = (sub_a <<< 1) + sub_b;
-  assign sub_a_minus_two_b = sub_a - (sub_b <<< 1);
-  assign sub_two_a_minus_b = (sub_a <<< 1) - sub_b;
-
-  // Tests: a sample passes when its value plus its pixel offset is not negative
+  // Tests: a sample passes when its value plus (row - 2)*B + (column - 2)*A is not negative.
+  // A subtracted offset is added as its complement with a carry in the extra low bit.
   logic [3:0] slot_force;
   logic [3:0] slot_negative;
 
@@ -251,45 +253,40 @@ module fine_edge
       assign row = 2'(r);
     end
     else begin : g_half
-      assign row = {sub_half, 1'(r)};
+      assign row = {sample_half, 1'(r)};
     end
 
     for (genvar column = 0; column < 4; column++) begin : g_test_column
       logic signed [29:0] offset;
       logic negate;
-      logic [30:0] sample_term;
 
       always_comb begin
         unique case ({row, 2'(column)})
-          4'b00_00: offset = 30'(sub_sum) <<< 1;
-          4'b00_01: offset = 30'(sub_a_plus_two_b);
-          4'b00_10: offset = 30'(sub_b) <<< 1;
-          4'b00_11: offset = 30'(sub_a_minus_two_b);
-          4'b01_00: offset = 30'(sub_two_a_plus_b);
-          4'b01_01: offset = 30'(sub_sum);
-          4'b01_10: offset = 30'(sub_b);
-          4'b01_11: offset = 30'(sub_difference);
-          4'b10_00: offset = 30'(sub_a) <<< 1;
-          4'b10_01: offset = 30'(sub_a);
+          4'b00_00: offset = 30'(sample_sum) <<< 1;
+          4'b00_01: offset = 30'(sample_a_plus_two_b);
+          4'b00_10: offset = 30'(sample_b) <<< 1;
+          4'b00_11: offset = 30'(sample_a_minus_two_b);
+          4'b01_00: offset = 30'(sample_two_a_plus_b);
+          4'b01_01: offset = 30'(sample_sum);
+          4'b01_10: offset = 30'(sample_b);
+          4'b01_11: offset = 30'(sample_difference);
+          4'b10_00: offset = 30'(sample_a) <<< 1;
+          4'b10_01: offset = 30'(sample_a);
           4'b10_10: offset = '0;
-          4'b10_11: offset = 30'(sub_a);
-          4'b11_00: offset = 30'(sub_two_a_minus_b);
-          4'b11_01: offset = 30'(sub_difference);
-          4'b11_10: offset = 30'(sub_b);
-          default: offset = 30'(sub_sum);
+          4'b10_11: offset = 30'(sample_a);
+          4'b11_00: offset = 30'(sample_two_a_minus_b);
+          4'b11_01: offset = 30'(sample_difference);
+          4'b11_10: offset = 30'(sample_b);
+          default: offset = 30'(sample_sum);
         endcase
       end
 
       assign negate = row[1] ? (column < 2) : (column != 3);
 
-      always_ff @(posedge sample_clk) begin
-        sample_term <= {offset ^ {30{negate}}, negate};
-      end
-
       for (genvar slot = 0; slot < 4; slot++) begin : g_test_slot
         logic [30:0] total;
 
-        assign total = {30'(sample_value[slot]), 1'b1} + sample_term;
+        assign total = {30'(sample_value[slot]), 1'b1} + {offset ^ {30{negate}}, negate};
         assign pass[4*(4*r+column)+slot] = slot_force[slot] ? ~slot_negative[slot] : ~total[30];
       end
     end

@@ -512,9 +512,7 @@ module fine_stage
   logic [PASS_BITS-1:0] edge_pass [4];
   logic [3:0] sub_pending;
   logic [3:0] sub_current;
-  logic [3:0] sub_skip;
   logic sub_half;
-  logic sub_lower;
   logic [3:0] sub_rest;
   logic [1:0] sub_index;
   logic sample_half;
@@ -530,8 +528,8 @@ module fine_stage
       .corner_samples (corner_samples),
       .pick_column    ({pick_tile[1:0], pick_block[1:0]}),
       .pick_row       ({pick_tile[3:2], pick_block[3:2]}),
-      .sub_select     ((i < 2) ? sub_current : ~sub_skip),
-      .sub_half       (~sub_lower),
+      .sub_select     (sub_current),
+      .sample_half    (sample_half),
       .accept         (edge_accept[i]),
       .pass           (edge_pass[i])
     );
@@ -539,38 +537,24 @@ module fine_stage
 
   // Sub stage: issues the accepted 4x4 blocks of one 8x8 block in order. The block in issue is
   // held one-hot, so the sample step selects its offset without decoding.
-  logic [3:0] take_first;
-  logic [3:0] rest_first;
-
   assign sub_rest = sub_pending & ~sub_current;
   assign sub_index = {sub_current[2] | sub_current[3], sub_current[1] | sub_current[3]};
   assign sub_last = (sub_rest == '0) & ((HALVES == 1) | sub_half);
-  assign take_first = accept_all & (~accept_all + 4'd1);
-  assign rest_first = sub_rest & (~sub_rest + 4'd1);
 
-  // The edges take their selects from copies. sub_current serves edges 0 and 1 and sub_skip edges
-  // 2 and 3, which halves each select's fanout, and sub_lower drives the row select of all four,
-  // which keeps the stage's own control off its buffer tree. The copies are held inverted because
-  // synthesis would merge a plain copy back into its original.
   always_ff @(posedge clk) begin
     if (sub_take) begin
       sub_pending <= accept_all;
-      sub_current <= take_first;
-      sub_skip <= ~take_first;
+      sub_current <= accept_all & (~accept_all + 4'd1);
       sub_half <= 1'b0;
-      sub_lower <= 1'b1;
     end
     else if (advance) begin
       if ((HALVES == 2) & ~sub_half) begin
         sub_half <= 1'b1;
-        sub_lower <= 1'b0;
       end
       else begin
         sub_pending <= sub_rest;
-        sub_current <= rest_first;
-        sub_skip <= ~rest_first;
+        sub_current <= sub_rest & (~sub_rest + 4'd1);
         sub_half <= 1'b0;
-        sub_lower <= 1'b1;
       end
     end
   end

@@ -34,7 +34,6 @@ module read_port
 );
 
   localparam int RESPONSE_SLOTS = 4;
-  localparam int HALF_BITS = ENTRY_BITS / 2;
 
   // Request register
   always_ff @(posedge clk) begin
@@ -84,23 +83,17 @@ module read_port
   logic answer_valid;
   logic answer_first;
   logic [TILES-1:0] second_select;
-  logic [TILES-1:0] second_skip;
 
-  // The second select goes straight to the output register, so each bank's select is held twice,
-  // once for each half of the word. The copy for the upper half is held inverted because
-  // synthesis would merge a plain copy back into the original.
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_valid <= 1'b0;
       answer_first <= 1'b0;
       second_select <= '0;
-      second_skip <= '1;
     end
     else begin
       answer_valid <= retry_stage_valid;
       answer_first <= first_taken;
       second_select <= retry_grant;
-      second_skip <= ~retry_grant;
     end
   end
 
@@ -113,7 +106,7 @@ module read_port
     second_word = '0;
     for (int bank = 0; bank < TILES; bank++) begin
       first_word = first_word | (bank_rdata[bank] & {ENTRY_BITS{first_select[bank]}});
-      second_word = second_word | (bank_rdata[bank] & {{HALF_BITS{~second_skip[bank]}}, {HALF_BITS{second_select[bank]}}});
+      second_word = second_word | (bank_rdata[bank] & {ENTRY_BITS{second_select[bank]}});
     end
   end
 
