@@ -42,12 +42,13 @@ signoff: gds
 # make scan-shift SCAN_DB=build/flow/results/asap7/line_coverage/base/3_place.odb
 LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_DB ?= $(LAYOUT_DB)
+VT_DB ?= $(LAYOUT_DB)
 LAYOUT_CHECKS := build/layout_checks
 
-.PHONY: layout-scripts layout-scripts-negative scan-shift scan-shift-negative
+.PHONY: layout-scripts layout-scripts-negative scan-shift scan-shift-negative vt-share vt-share-negative
 
-layout-scripts: scan-shift
-layout-scripts-negative: scan-shift-negative
+layout-scripts: scan-shift vt-share
+layout-scripts-negative: scan-shift-negative vt-share-negative
 
 # Scan shift through all 16 chains; SCAN_DB may also be a netlist
 scan-shift:
@@ -76,3 +77,18 @@ endif
 	grep "^trace: FAIL chain 0 is clocked from \['clk', 'reg_clk'\]" $(SCAN_NEGATIVE)/swap.log
 	grep "^chain  0 .*FAIL" $(SCAN_NEGATIVE)/swap.log
 	@echo "scan shift rejects a cut chain and two chains with exchanged tails"
+
+# SLVT share of the logic cells
+vt-share:
+	$(OPENROAD) -python -exit scripts/check_vt.py --db $(VT_DB)
+
+VT_NEGATIVE := $(LAYOUT_CHECKS)/vt_share_negative
+
+vt-share-negative:
+	@mkdir -p $(VT_NEGATIVE)
+	CHECK_ODB=$(VT_DB) SWAPPED_ODB=$(VT_NEGATIVE)/swapped.odb \
+	  openroad -no_init -exit tests/cases/slvt_swap.tcl > $(VT_NEGATIVE)/swapped.log 2>&1
+	if $(OPENROAD) -python -exit scripts/check_vt.py --db $(VT_NEGATIVE)/swapped.odb > $(VT_NEGATIVE)/verdict.log 2>&1; then \
+	  echo "vt share passed a database with every fourth cell in SLVT"; exit 1; fi
+	grep -E "^FAIL vt: [0-9.]+% SLVT" $(VT_NEGATIVE)/verdict.log
+	@echo "vt share rejects a database above 25% SLVT"

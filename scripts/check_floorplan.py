@@ -10,6 +10,8 @@ import sys
 
 from openroad import Design, Tech
 
+from check_vt import vt_rule
+
 ASPECT = 1.5
 BIN_CHANNEL_RANGE = (4.0, 8.0)
 DENSITY_LIMIT = 0.60
@@ -242,12 +244,8 @@ def check_density_and_utilization(block, dbu, array):
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keepouts, core)
     print(f"INFO utilization: {100 * cell_area / free:.1f}% ({cell_area:.0f} um2 of standard cells "
           f"and taps over {free:.0f} um2 of core outside macros and halos)")
-    flavours = [inst.getMaster().getName().rsplit("_", 1)[-1] for inst in block.getInsts()
-                if not inst.getMaster().isBlock() and inst.getMaster().getName().endswith(("_L", "_R", "_SL"))]
-    if flavours:
-        print(f"INFO vt: {100 * flavours.count('SL') / len(flavours):.1f}% SLVT, "
-              f"{100 * flavours.count('L') / len(flavours):.1f}% LVT, "
-              f"{100 * flavours.count('R') / len(flavours):.1f}% RVT of {len(flavours)} cells")
+    ok, message = vt_rule(block)
+    report(ok, "vt", message)
 
     if array is None:
         report(False, "density", "no bin array to measure outside")
