@@ -56,6 +56,7 @@ class Netlist:
                     self.driver[net] = (inst, pin)
                 else:
                     self.loads.setdefault(net, []).append((inst, pin))
+        self.test_mode = self.buffered("test_mode")
 
     def find(self, net):
         while net in self.alias:
@@ -80,9 +81,20 @@ class Netlist:
                 more = self.reach(self.pins[inst].get("Y"), inverted ^ bool(INVERTING.match(cell)), seen)
                 scan_inputs += more[0]
                 gates += more[1]
-            elif cell.startswith("AND2") and self.find("test_mode") in self.pins[inst].values():
+            elif cell.startswith("AND2") and self.test_mode & set(self.pins[inst].values()):
                 gates.append((inst, inverted))
         return scan_inputs, gates
+
+    def buffered(self, net):
+        """A net and its copies behind buffers."""
+        nets, pending = set(), [self.find(net)]
+        while pending:
+            net = pending.pop()
+            nets.add(net)
+            for inst, pin in self.loads.get(net, []):
+                if pin == "A" and re.match(r"(BUF|HB)", self.cells[inst]) and "Y" in self.pins[inst]:
+                    pending.append(self.pins[inst]["Y"])
+        return nets
 
     def clock_root(self, net):
         ports = {self.find(port): port for port in CLOCK_PORTS}
