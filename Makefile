@@ -42,13 +42,15 @@ signoff: gds
 # make scan-shift SCAN_DB=build/flow/results/asap7/line_coverage/base/3_place.odb
 LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_DB ?= $(LAYOUT_DB)
+CLOCK_DB ?= $(LAYOUT_DB)
 VT_DB ?= $(LAYOUT_DB)
 LAYOUT_CHECKS := build/layout_checks
 
-.PHONY: layout-scripts layout-scripts-negative scan-shift scan-shift-negative vt-share vt-share-negative
+.PHONY: layout-scripts layout-scripts-negative scan-shift scan-shift-negative \
+  clock-skew clock-skew-negative vt-share vt-share-negative
 
-layout-scripts: scan-shift vt-share
-layout-scripts-negative: scan-shift-negative vt-share-negative
+layout-scripts: scan-shift clock-skew vt-share
+layout-scripts-negative: scan-shift-negative clock-skew-negative vt-share-negative
 
 # Scan shift through all 16 chains; SCAN_DB may also be a netlist
 scan-shift:
@@ -77,6 +79,36 @@ endif
 	grep "^trace: FAIL chain 0 is clocked from \['clk', 'reg_clk'\]" $(SCAN_NEGATIVE)/swap.log
 	grep "^chain  0 .*FAIL" $(SCAN_NEGATIVE)/swap.log
 	@echo "scan shift rejects a cut chain and two chains with exchanged tails"
+
+# Clock insertion, skew and port register arrival after the tree, one
+# session a corner
+define clock_sessions
+	@mkdir -p $(2)
+	rm -f $(2)/*.log
+	for corner in $(3); do \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(abspath $(1)) $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) \
+	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
+	done
+endef
+
+clock-skew:
+	$(call clock_sessions,$(CLOCK_DB),$(LAYOUT_CHECKS)/clock_skew,slow fast)
+	python3 flow/clock_skew.py $(LAYOUT_CHECKS)/clock_skew slow fast
+
+# The output register of cov_data[0] with its clock delayed by a chain of
+# buffers must fail the port register bound.
+CLOCK_NEGATIVE := $(LAYOUT_CHECKS)/clock_skew_negative
+
+clock-skew-negative:
+	@mkdir -p $(CLOCK_NEGATIVE)
+	CHECK_ODB=$(CLOCK_DB) DELAYED_ODB=$(CLOCK_NEGATIVE)/delayed.odb \
+	  openroad -no_init -exit tests/cases/port_clock_delay.tcl > $(CLOCK_NEGATIVE)/delayed.log 2>&1
+	$(call clock_sessions,$(CLOCK_NEGATIVE)/delayed.odb,$(CLOCK_NEGATIVE),slow)
+	if python3 flow/clock_skew.py $(CLOCK_NEGATIVE) slow > $(CLOCK_NEGATIVE)/verdict.log; then \
+	  echo "clock skew passed a delayed port register"; exit 1; fi
+	grep -E "^FAIL slow: port register u_bins.u_read_port.cov_data\[0\]\S* \(clk, cov_data\[0\]" \
+	  $(CLOCK_NEGATIVE)/verdict.log
+	@echo "clock skew rejects a port register whose clock is delayed"
 
 # SLVT share of the logic cells
 vt-share:
