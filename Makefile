@@ -36,3 +36,91 @@ ci:
 # Whole sign-off of the base revision from a clean checkout
 signoff: gds
 	$(SIGNOFF) -j 8 --out build/signoff/line_coverage
+
+# Layout scripts
+# Each takes its database from a variable, the final one by default, such as
+# make scan-shift SCAN_DB=build/flow/results/asap7/line_coverage/base/3_place.odb
+LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_DB ?= $(LAYOUT_DB)
+CLOCK_DB ?= $(LAYOUT_DB)
+VT_DB ?= $(LAYOUT_DB)
+LAYOUT_CHECKS := build/layout_checks
+
+.PHONY: layout-scripts layout-scripts-negative scan-shift scan-shift-negative \
+  clock-skew clock-skew-negative vt-share vt-share-negative
+
+layout-scripts: scan-shift clock-skew vt-share
+layout-scripts-negative: scan-shift-negative clock-skew-negative vt-share-negative
+
+# Scan shift through all 16 chains; SCAN_DB may also be a netlist
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB) $(LAYOUT_CHECKS)/scan_shift
+
+# A chain cut open at one flop, and two chains of different clocks that
+# exchange their tails, must each fail for their own reason.
+SCAN_NEGATIVE := $(LAYOUT_CHECKS)/scan_shift_negative
+
+scan-shift-negative:
+	@mkdir -p $(SCAN_NEGATIVE)
+ifneq ($(filter %.odb,$(SCAN_DB)),)
+	DATABASE=$(SCAN_DB) NETLIST=$(SCAN_NEGATIVE)/netlist.v openroad -no_init -exit scripts/write_netlist.tcl \
+	  > $(SCAN_NEGATIVE)/netlist.log 2>&1
+else
+	cp $(SCAN_DB) $(SCAN_NEGATIVE)/netlist.v
+endif
+	python3 tests/cases/scan_break.py $(SCAN_NEGATIVE)/netlist.v $(SCAN_NEGATIVE)/cut.v --cut 3:400
+	if scripts/scan_shift.sh $(SCAN_NEGATIVE)/cut.v $(SCAN_NEGATIVE)/cut > $(SCAN_NEGATIVE)/cut.log 2>&1; then \
+	  echo "scan shift passed a cut chain"; exit 1; fi
+	grep "^chain  3 .*FAIL: X at scan_out" $(SCAN_NEGATIVE)/cut.log
+	grep "^trace: FAIL chain 3 breaks after 400 flops" $(SCAN_NEGATIVE)/cut.log
+	python3 tests/cases/scan_break.py $(SCAN_NEGATIVE)/netlist.v $(SCAN_NEGATIVE)/swap.v --swap 0:100,15:40
+	if scripts/scan_shift.sh $(SCAN_NEGATIVE)/swap.v $(SCAN_NEGATIVE)/swap > $(SCAN_NEGATIVE)/swap.log 2>&1; then \
+	  echo "scan shift passed two chains with exchanged tails"; exit 1; fi
+	grep "^trace: FAIL chain 0 is clocked from \['clk', 'reg_clk'\]" $(SCAN_NEGATIVE)/swap.log
+	grep "^chain  0 .*FAIL" $(SCAN_NEGATIVE)/swap.log
+	@echo "scan shift rejects a cut chain and two chains with exchanged tails"
+
+# Clock insertion, skew and port register arrival after the tree, one
+# session a corner
+define clock_sessions
+	@mkdir -p $(2)
+	rm -f $(foreach corner,$(3),$(2)/$(corner).log)
+	for corner in $(3); do \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(abspath $(1)) $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) \
+	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
+	done
+endef
+
+clock-skew:
+	$(call clock_sessions,$(CLOCK_DB),$(LAYOUT_CHECKS)/clock_skew,slow fast)
+	python3 flow/clock_skew.py $(LAYOUT_CHECKS)/clock_skew slow fast
+
+# The output register of cov_data[0] with its clock delayed by a chain of
+# buffers must fail the port register bound.
+CLOCK_NEGATIVE := $(LAYOUT_CHECKS)/clock_skew_negative
+
+clock-skew-negative:
+	@mkdir -p $(CLOCK_NEGATIVE)
+	CHECK_ODB=$(CLOCK_DB) DELAYED_ODB=$(CLOCK_NEGATIVE)/delayed.odb \
+	  openroad -no_init -exit tests/cases/port_clock_delay.tcl > $(CLOCK_NEGATIVE)/delayed.log 2>&1
+	$(call clock_sessions,$(CLOCK_NEGATIVE)/delayed.odb,$(CLOCK_NEGATIVE),slow)
+	if python3 flow/clock_skew.py $(CLOCK_NEGATIVE) slow > $(CLOCK_NEGATIVE)/verdict.log; then \
+	  echo "clock skew passed a delayed port register"; exit 1; fi
+	grep -E "^FAIL slow: port register u_bins.u_read_port.cov_data\[0\]\S* \(clk, cov_data\[0\]" \
+	  $(CLOCK_NEGATIVE)/verdict.log
+	@echo "clock skew rejects a port register whose clock is delayed"
+
+# SLVT share of the logic cells
+vt-share:
+	$(OPENROAD) -python -exit scripts/check_vt.py --db $(VT_DB)
+
+VT_NEGATIVE := $(LAYOUT_CHECKS)/vt_share_negative
+
+vt-share-negative:
+	@mkdir -p $(VT_NEGATIVE)
+	CHECK_ODB=$(VT_DB) SWAPPED_ODB=$(VT_NEGATIVE)/swapped.odb \
+	  openroad -no_init -exit tests/cases/slvt_swap.tcl > $(VT_NEGATIVE)/swapped.log 2>&1
+	if $(OPENROAD) -python -exit scripts/check_vt.py --db $(VT_NEGATIVE)/swapped.odb > $(VT_NEGATIVE)/verdict.log 2>&1; then \
+	  echo "vt share passed a database with every fourth cell in SLVT"; exit 1; fi
+	grep -E "^FAIL vt: [0-9.]+% SLVT" $(VT_NEGATIVE)/verdict.log
+	@echo "vt share rejects a database above 25% SLVT"
