@@ -34,8 +34,14 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off of the base revision from a clean checkout
-signoff: gds
-	$(SIGNOFF) -j 8 --out build/signoff/line_coverage
+# The flow runs to GDS, then signoff and the project's own scripts. Every
+# one of them runs however the others end, and the target fails if any did.
+signoff: gds images
+	status=0; \
+	$(SIGNOFF) -j 8 --out build/signoff/line_coverage || status=1; \
+	$(MAKE) --no-print-directory layout-scripts || status=1; \
+	scripts/four_state.sh $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	exit $$status
 
 # Layout scripts
 # Each takes its database from a variable, the final one by default, such as
