@@ -368,6 +368,30 @@ Signals route on M2 to M7. The power grid uses M1 and M2 rails, straps
 that reach every macro's M4 supply stripes, and M8 and M9 straps. The
 block's supply pins are its M9 straps.
 
+Clock tree
+----------
+
+The ``clk`` tree starts at the west-edge pin and is built of BUFx12
+buffers on M5 wires. The per-stage and per-bin clock gates hang on their
+own branch from the root, and the tree builder balances the registers
+behind them against the ungated ones, which start behind a short chain of
+delay buffers. At SS the registers are clocked between 476 and 609 ps
+after the pin edge, 535 ps on average. ``reg_clk`` has its own tree of
+about 140 ps.
+
+The SRAMs are not sinks of the tree builder. Each one takes its clock
+through a buffer beside its clock pin, from the net that feeds the clock
+gate of the registers that drive its write data. The SRAM is then clocked
+45 to 120 ps ahead of those registers, which meets the macro's 50 ps hold
+time without delay cells and gives the read data the same time. For
+example, bin macro 6 takes its clock ahead of the pair 3 clock gate.
+
+The constraints are read again once the tree is built, so the port budgets
+count from the mean arrival. Setup and hold are then repaired, hold at
+the fast corner with delay cells allowed. The flow leaves the scan enable
+free, so the shift paths from each flop to the next scan input are
+repaired as well.
+
 Timing budgets
 --------------
 

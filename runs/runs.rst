@@ -441,3 +441,31 @@ After the SDC is read again and timing is repaired (commit d34519a), setup
 misses by 58 ps at 33 endpoints, all of them the fine stage's sample test,
 and hold is met with 4,814 buffers, most of them on the shift paths into
 scan inputs, which the flow SDC leaves enabled.
+
+Global route run: grt-base
+--------------------------
+
+The tree of commit d34519a was routed globally on M2 to M7 with the
+platform's 25% layer adjustment (commit 6cbaf4e's flow, on the
+place-prefetch RTL). Ten extra rip-up iterations left a few overflows at the
+west face of the first bin column (x = 152 um), where the read data of
+banks 0 to 7 leaves the array. Two more cleared them. The final report::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2        963539   379857      39.42%          0
+    M3       1289648   444236      34.45%          0
+    M4        997157   202262      20.28%          0
+    M5       1237589   259601      20.98%          0
+    M6       1143580   224284      19.61%          0
+    M7       1182433    93733       7.93%          0
+    Total    6813946  1603973      23.54%          0
+    Total wirelength: 1122843 um
+
+With global-route parasitics the setup slack fell from -58 ps after the
+tree to -160 ps at 1,001 endpoints, most of them the bin pointers' read
+counters and the read port, whose macro outputs now travel the routed
+length across the array. Repair took it to -75.8 ps at 67 endpoints (TNS
+-1.62 ns) with 338 buffers, 1,309 resized cells and 15 clones, and then
+fixed 706 hold endpoints, nearly all scan inputs, with 983 buffers. The
+stage took 75 minutes, 50 of them in timing repair. Detailed routing
+started from this database without further change.

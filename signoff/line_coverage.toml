@@ -1,5 +1,7 @@
 include = "signoff/line_coverage.limits.toml"
 design = "design.json"
+# Gate simulation of about 100,000 cells takes several times the default time-outs.
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/line_coverage/base/1_2_yosys.v"
