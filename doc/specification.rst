@@ -294,12 +294,12 @@ read out.
 Clocks and modes
 ----------------
 
-==========  ==========  ===========  ===========  =========================
-Clock       Source      ``func``     ``shift``    Use
-==========  ==========  ===========  ===========  =========================
-``clk``     port        943 ps       10 ns        All core logic and macros
-``reg_clk`` port        5 ns         10 ns        Register side of the bridge
-==========  ==========  ===========  ===========  =========================
+===========  ==========  ===========  ===========  =========================
+Clock        Source      ``func``     ``shift``    Use
+===========  ==========  ===========  ===========  =========================
+``clk``      port        943 ps       10 ns        All core logic and macros
+``reg_clk``  port        5 ns         10 ns        Register side of the bridge
+===========  ==========  ===========  ===========  =========================
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
 and both clocks run at 100 MHz from the tester. Full scan has 16 chains,
@@ -353,6 +353,29 @@ and decap) divided by the core area left after the macros and their
 halos. The targets are 48% on the base revision and 52% on the final one.
 The outline is fixed at RTL freeze from the first routed base run and then
 frozen for both revisions.
+
+The RTL is frozen at commit d6cac2d. The first routed base run, route-base,
+was made in a trial core of 308.7 x 205.2 um. Its standard cells and taps
+cover 14,764 um2, and the 21 macros with their halos 28,933 um2, so the
+trial core gives 42.9%. The outline of both revisions follows from these
+figures:
+
+=====================================  ======================
+Figure                                 Value
+=====================================  ======================
+Standard cells and taps, base          14,764 um2
+Macros and halos                       28,933 um2
+Core                                   299.754 x 199.260 um
+Core area left after macros and halos  30,796 um2
+Die                                    301.482 x 200.988 um
+Utilization, base                      47.9%
+Utilization, final (8% more logic)     51.8%
+=====================================  ======================
+
+The core is 738 rows tall. The bin array (157.8 x 168.0 um) fits with
+31 um to spare in height, and 142 um of width is left west of it for the
+logic. The flow moves to this outline (``CORE_HEIGHT`` 199.26) with the
+next routed base run.
 
 The 16 bin macros (84 um tall, 16.7 um wide, pins on one long face on M4)
 stand upright in two rows of eight at the east end. In each row they form

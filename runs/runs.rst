@@ -16,6 +16,7 @@ something follows the table.
      - WNS (ps)
      - TNS (ns)
      - Hold (ps)
+     - Hold cells
      - Overflow
      - DRC
      - Area (um2)
@@ -23,6 +24,7 @@ something follows the table.
      - 50c84cd
      - synthesis
      - 89,222
+     - \-
      - \-
      - \-
      - \-
@@ -38,6 +40,7 @@ something follows the table.
      - \-
      - \-
      - \-
+     - \-
      - 11,240
    * - place-fw16
      - 50c84cd
@@ -46,6 +49,7 @@ something follows the table.
      - -106
      - -16.5
      - -11
+     - \-
      - \-
      - \-
      - 11,751
@@ -58,6 +62,7 @@ something follows the table.
      - -10
      - \-
      - \-
+     - \-
      - 12,374
    * - place-fw8
      - 278acd3
@@ -66,6 +71,7 @@ something follows the table.
      - -293
      - -48.4
      - -11
+     - \-
      - \-
      - \-
      - 11,240
@@ -78,6 +84,7 @@ something follows the table.
      - -6
      - \-
      - \-
+     - \-
      - 11,582
    * - place-timing
      - cb6763f
@@ -86,6 +93,7 @@ something follows the table.
      - -103
      - -4.23
      - -4
+     - \-
      - \-
      - \-
      - 11,834
@@ -98,7 +106,30 @@ something follows the table.
      - -7
      - \-
      - \-
+     - \-
      - 11,593
+   * - cts-base
+     - d34519a
+     - clock tree
+     - 100,979
+     - -58
+     - -0.75
+     - 10
+     - 4,814
+     - \-
+     - \-
+     - \-
+   * - grt-base
+     - 6cbaf4e
+     - global route
+     - 103,056
+     - -75.8
+     - -1.62
+     - 10
+     - 5,797
+     - 0
+     - \-
+     - \-
 
 Sizing runs: synth-fw16 and synth-fw8
 -------------------------------------
