@@ -17,23 +17,31 @@ north and west edges).
 
 ## Status
 
-The base revision's RTL, testbench, constraints and flow through global
-placement are in place. All eleven testbench runs pass on the RTL. The design is not signed off: clock tree, routing and
-the whole `signoff` run are still to come, and placed timing misses the clock
-by 103 ps. Every open item is listed in `signoff/pending`.
+The base revision's RTL is frozen (commit d6cac2d) and has been taken
+through the clock tree, global and detailed routing to GDS. The design is
+not signed off: setup misses the clock by about 76 ps after global routing,
+the read port's output registers sit up to 53 ps late against the 47 ps
+bound of the mean clock arrival, and local density beside the bin array
+reaches 75% after repair. Every open item is listed in `signoff/pending`,
+and `runs/runs.rst` records each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -103 ps, TNS -4.23 ns (placed, ideal clock) | place-timing |
-| Register clock | 5 ns | met (placed) | place-timing |
-| Cells | about 50,000 | 88,952 after synthesis | place-timing |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -75.8 ps, TNS -1.62 ns (global-route parasitics, after repair) | grt-base |
+| Placed timing | within 5% of the period (-47 ps) | WNS -107 ps (placed, ideal clock), -58 ps after the tree's repair | place-prefetch, cts-base |
+| Register clock | 5 ns | met | grt-base |
+| Hold | met at FF with delay cells allowed | met with a 10 ps margin, 5,797 hold buffers | grt-base |
+| Port registers | within 5% of the period of the mean arrival | -28 to +53 ps (42 read-port output registers late) | cts-base, `make clock-skew` |
+| Cells | about 50,000 | 84,505 after synthesis (92,229 with the record prefetch), 103,056 routed | synth-fw8, grt-base |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | bench workload |
 | `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
 | `read_latency_cycles` | at most 4 | 4 | bench workload |
-| Outline | 1.5:1, long side north | 1.5:1, die 310.4 x 206.9 um (trial) | place-prefetch |
-| Utilization | 48% base, 52% final | 39.3% placed, before the clock tree and hold repair (outline set at RTL freeze) | place-prefetch |
-| SLVT share | at most 25% of cells | 13.2% placed | place-prefetch |
+| Outline | 1.5:1, long side north | trial die 310.4 x 206.9 um; frozen die 301.5 x 201.0 um | grt-base |
+| Utilization | 48% base, 52% final | 42.9% in the trial outline; 47.9% and 51.8% in the frozen one | grt-base |
+| Local density outside the bin array | at most 60% | 54.6% placed, 75.2% after the tree's and route's repair | place-prefetch, grt-base |
+| SLVT share | at most 25% of cells | 14.9% | grt-base |
+| Scan | 16 chains, one clock each | 15 x 876 or 877 flops on `clk`, 83 on `reg_clk`; shift simulation passes | cts-base, `make scan-shift` |
 | Static IR drop | 3% per rail | not run yet | |
 
 ## Layout of the repository
@@ -66,13 +74,16 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
+| `make gds` | The flow on to the clock tree, routing, the final database and GDS |
+| `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts and the four-state check |
+| `make layout-scripts` | Scan shift simulation, clock skew and port registers, SLVT share on the final database (`-negative` runs each on a planted fault) |
 | `make ci` | Case check, bench with its coverage and mutants, flow through placement with its checks, `signoff --early`, four-state check |
 
 A clean checkout runs `bash .ci/run` in about an hour on this machine
 (synthesis 10 minutes, placement 40, and beside them the bench, its
 coverage and its mutants in about 5), against an aim of 20 minutes. The
-last whole run, made before coverage joined the landing checks, printed
-`ci: 8 passed, 0 failed`.
+last whole run, on commit d6cac2d with coverage in the landing checks,
+printed `ci: 8 passed, 0 failed` after 57 minutes.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
