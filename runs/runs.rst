@@ -500,3 +500,24 @@ length across the array. Repair took it to -75.8 ps at 67 endpoints (TNS
 fixed 706 hold endpoints, nearly all scan inputs, with 983 buffers. The
 stage took 75 minutes, 50 of them in timing repair. Detailed routing
 started from this database without further change.
+
+Detailed route run: route-base
+------------------------------
+
+Detailed routing of grt-base ran on 11 threads. The router's first pass
+left 34,875 violations (10,125 of them end-of-line keep-outs on M2); the
+next passes took them to 4,506, 2,821, then 24 after the sixth, and 9 after
+the seventh. The first three passes took 45, 35 and 25 minutes, at a peak of
+39 GB. The last nine never cleared::
+
+    Metal Spacing  M4  u_bins.gen_bank[12].u_bank.u_macro  u_bins.gen_bank[4].u_bank.rdata[0]
+                       bbox (247.344, 111.168) - (247.368, 111.216)
+    ... the same for banks 0 to 7 over banks 8 to 15
+    Metal Spacing  M4  u_store.u_macro_lo  store_rdata[256]
+
+They are a floorplan fault. ``flow/floorplan.tcl`` stacks the two rows of
+bin macros, and the two halves of the setup store, with no gap, so the
+pin at the foot of each upper macro (``rd_out[0]``) lies against the M4
+obstruction of the macro below it, and no route to it can keep its spacing.
+The router then runs all 64 passes to no effect. The fix for the next run
+is a gap of about four rows between stacked macros.
