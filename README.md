@@ -18,8 +18,11 @@ north and west edges).
 ## Status
 
 The base revision's RTL is frozen (commit d6cac2d) and has been taken
-through the clock tree, global and detailed routing to GDS. The design is
-not signed off: setup misses the clock by about 76 ps after global routing,
+through the clock tree and global and detailed routing in a trial outline.
+The design is not signed off, and the whole `signoff` run on the routed
+database is still to be made. Detailed routing leaves nine M4 spacing
+violations where stacked macros abut, setup misses the clock by about 76 ps
+after global routing,
 the read port's output registers sit up to 53 ps late against the 47 ps
 bound of the mean clock arrival, and local density beside the bin array
 reaches 75% after repair. Every open item is listed in `signoff/pending`,
@@ -42,6 +45,7 @@ and `runs/runs.rst` records each run.
 | Local density outside the bin array | at most 60% | 54.6% placed, 75.2% after the tree's and route's repair | place-prefetch, grt-base |
 | SLVT share | at most 25% of cells | 14.9% | grt-base |
 | Scan | 16 chains, one clock each | 15 x 876 or 877 flops on `clk`, 83 on `reg_clk`; shift simulation passes | cts-base, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; 9 M4 spacing violations at abutted macros | grt-base, route-base |
 | Static IR drop | 3% per rail | not run yet | |
 
 ## Layout of the repository
