@@ -8,19 +8,20 @@ bins that the fragment stage reads. The block is hardened flat on ASAP7 at
 1.06 GHz with 21 SRAM macros, in a base revision and a final revision (adding
 rectangular lines) on one outline and one pin placement.
 
-![Placed base revision](doc/images/placed.png)
+![Routed base revision](doc/images/routed.png)
 
-The picture is the placed base revision of run place-prefetch (cells grey, macros
-green, the bin array at the east end, the line FIFO at the north-west, the
-setup store at the south-west and the block list in the middle, pins on the
-north and west edges).
+The picture is the routed base revision of run route-base in the trial
+outline, with its signal wires (the bin array at the east end under its
+M5 to M7 routes, the line FIFO at the north-west, the setup store at the
+south-west and the block list in the middle, pins on the north and west
+edges). `doc/images/placed.png` shows the placed cells of place-prefetch.
 
 ## Status
 
 The base revision's RTL is frozen (commit d6cac2d) and has been taken
-through the clock tree and global and detailed routing in a trial outline.
-The design is not signed off, and the whole `signoff` run on the routed
-database is still to be made. Detailed routing leaves nine M4 spacing
+through the clock tree, global and detailed routing, the final database
+and GDS in a trial outline. The design is not signed off, and the whole
+`signoff` run on the routed database is still to be made. Detailed routing leaves nine M4 spacing
 violations where stacked macros abut, setup misses the clock by about 76 ps
 after global routing,
 the read port's output registers sit up to 53 ps late against the 47 ps
