@@ -521,3 +521,9 @@ pin at the foot of each upper macro (``rd_out[0]``) lies against the M4
 obstruction of the macro below it, and no route to it can keep its spacing.
 The router then runs all 64 passes to no effect. The fix for the next run
 is a gap of about four rows between stacked macros.
+
+The final database and GDS of route-base were written at 11:56. A partial
+``signoff run --only placement,macros,grid,routing`` on them passed
+placement (4 of 4 items), grid (7 of 7) and macros (19 of 19). Its routing
+check had not ended after 17 minutes and was stopped, so the routing
+verdict, like the rest of the whole run, is still to come.
