@@ -14,12 +14,14 @@ module fine_edge
   input  logic base_clk,
   input  logic sub_clk,
   input  logic sample_clk,
+  input  logic select_clk,
   input  edge_t record_edge,
   input  logic [1:0] corner_samples,
   input  logic [3:0] pick_column,
   input  logic [3:0] pick_row,
-  input  logic [3:0] sub_select,
-  input  logic sample_half,
+  input  logic [3:0] select_next,
+  input  logic select_base,
+  input  logic sub_half,
   output logic [3:0] accept,
   output logic [4*FINE_WIDTH-1:0] pass
 );
@@ -189,8 +191,30 @@ module fine_edge
     sub_b <= base_b;
   end
 
-  // Sample: add 4 times the offset of the issued 4x4 block, and form the pixel offsets
+  // Offset of the 4x4 block in issue: A, B or A + B for blocks 1 to 3, from the base stage's
+  // values as an 8x8 block enters the sub stage and from the sub stage's own after that
+  logic signed [COEF_BITS:0] select_offset;
   logic signed [COEF_BITS:0] sub_offset;
+
+  always_comb begin
+    if (select_base) begin
+      select_offset = ({(COEF_BITS+1){select_next[1]}} & (COEF_BITS+1)'(base_a))
+                    | ({(COEF_BITS+1){select_next[2]}} & (COEF_BITS+1)'(base_b))
+                    | ({(COEF_BITS+1){select_next[3]}} & base_sum);
+    end
+    else begin
+      select_offset = ({(COEF_BITS+1){select_next[1]}} & (COEF_BITS+1)'(sub_a))
+                    | ({(COEF_BITS+1){select_next[2]}} & (COEF_BITS+1)'(sub_b))
+                    | ({(COEF_BITS+1){select_next[3]}} & sub_sum);
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    sub_offset <= select_offset;
+  end
+
+  // Sample: add 4 times the offset of the issued 4x4 block, and register the pixel offsets of
+  // the rows under test
   logic signed [31:0] sample_full [4];
 
   logic [3:0] value_force;
@@ -200,21 +224,98 @@ module fine_edge
   logic [2:0] sample_top [4];
   logic [3:0] sample_force;
   logic [3:0] sample_negative;
-  logic signed [COEF_BITS-1:0] sample_a;
-  logic signed [COEF_BITS-1:0] sample_b;
-  logic signed [COEF_BITS:0] sample_sum;
-  logic signed [COEF_BITS:0] sample_difference;
-  logic signed [COEF_BITS+1:0] sample_a_plus_two_b;
-  logic signed [COEF_BITS+1:0] sample_two_a_plus_b;
-  logic signed [COEF_BITS+1:0] sample_a_minus_two_b;
-  logic signed [COEF_BITS+1:0] sample_two_a_minus_b;
 
-  assign sub_offset = ({(COEF_BITS+1){sub_select[1]}} & (COEF_BITS+1)'(sub_a))
-                    | ({(COEF_BITS+1){sub_select[2]}} & (COEF_BITS+1)'(sub_b))
-                    | ({(COEF_BITS+1){sub_select[3]}} & sub_sum);
+  // Pixel offsets of the rows under test. Each offset (row - 2)*B + (column - 2)*A is formed from
+  // a positive term, complemented where it is subtracted. The row pair is known in the sub stage,
+  // so the offsets are picked and complemented ahead of the register, and each test adds one
+  // register to another with no select in between.
+  localparam int OFFSET_BITS = COEF_BITS + 2;
+
+  logic signed [COEF_BITS:0] sub_difference;
+  logic signed [OFFSET_BITS-1:0] sub_a_plus_two_b;
+  logic signed [OFFSET_BITS-1:0] sub_two_a_plus_b;
+  logic signed [OFFSET_BITS-1:0] sub_a_minus_two_b;
+  logic signed [OFFSET_BITS-1:0] sub_two_a_minus_b;
+
+  assign sub_difference = sub_a - sub_b;
+  assign sub_a_plus_two_b = sub_a + (sub_b <<< 1);
+  assign sub_two_a_plus_b = (sub_a <<< 1) + sub_b;
+  assign sub_a_minus_two_b = sub_a - (sub_b <<< 1);
+  assign sub_two_a_minus_b = (sub_a <<< 1) - sub_b;
+
+  logic [OFFSET_BITS-1:0] sample_offset [ROWS][4];
+  logic sample_negate [ROWS][4];
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_offset_row
+    logic [1:0] row;
+
+    if (ROWS == 4) begin : g_full
+      assign row = 2'(r);
+    end
+    else begin : g_half
+      assign row = {sub_half, 1'(r)};
+    end
+
+    for (genvar column = 0; column < 4; column++) begin : g_offset_column
+      logic signed [OFFSET_BITS-1:0] offset;
+      logic negate;
+
+      always_comb begin
+        unique case ({row, 2'(column)})
+          4'b00_00: offset = OFFSET_BITS'(sub_sum) <<< 1;
+          4'b00_01: offset = sub_a_plus_two_b;
+          4'b00_10: offset = OFFSET_BITS'(sub_b) <<< 1;
+          4'b00_11: offset = sub_a_minus_two_b;
+          4'b01_00: offset = sub_two_a_plus_b;
+          4'b01_01: offset = OFFSET_BITS'(sub_sum);
+          4'b01_10: offset = OFFSET_BITS'(sub_b);
+          4'b01_11: offset = OFFSET_BITS'(sub_difference);
+          4'b10_00: offset = OFFSET_BITS'(sub_a) <<< 1;
+          4'b10_01: offset = OFFSET_BITS'(sub_a);
+          4'b10_10: offset = '0;
+          4'b10_11: offset = OFFSET_BITS'(sub_a);
+          4'b11_00: offset = sub_two_a_minus_b;
+          4'b11_01: offset = OFFSET_BITS'(sub_difference);
+          4'b11_10: offset = OFFSET_BITS'(sub_b);
+          default: offset = OFFSET_BITS'(sub_sum);
+        endcase
+      end
+
+      assign negate = row[1] ? (column < 2) : (column != 3);
+
+      always_ff @(posedge sample_clk) begin
+        sample_offset[r][column] <= offset ^ {OFFSET_BITS{negate}};
+        sample_negate[r][column] <= negate;
+      end
+    end
+  end
+
+  // The sample add is split into 8-bit blocks, each summed for both carries in, with the block
+  // carries formed from kept generate and propagate nets, so that synthesis maps each block on its
+  // own and picks a block's sum with one select.
+  logic [31:0] sample_addend;
+
+  assign sample_addend = 32'(sub_offset) <<< 2;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_sample
-    assign sample_full[slot] = sub_value[slot] + (sub_offset <<< 2);
+    logic [31:0] augend;
+    (* keep *) logic [3:0] block_generate;
+    (* keep *) logic [3:0] block_propagate;
+    logic [4:0] block_carry;
+
+    assign augend = 32'(sub_value[slot]);
+    assign block_carry[0] = 1'b0;
+    for (genvar block = 0; block < 4; block++) begin : g_block
+      (* keep *) logic [8:0] sum_zero;
+      (* keep *) logic [7:0] sum_one;
+
+      assign sum_zero = {1'b0, augend[8*block +: 8]} + {1'b0, sample_addend[8*block +: 8]};
+      assign sum_one = sum_zero[7:0] + 8'd1;
+      assign block_generate[block] = sum_zero[8];
+      assign block_propagate[block] = &(augend[8*block +: 8] ^ sample_addend[8*block +: 8]);
+      assign block_carry[block + 1] = block_generate[block] | (block_propagate[block] & block_carry[block]);
+      assign sample_full[slot][8*block +: 8] = block_carry[block] ? sum_one : sum_zero[7:0];
+    end
     assign value_force[slot] = sub_force | ({sub_top[slot], sub_value[slot][29]} != {3{sub_top[slot][1]}});
     assign value_negative[slot] = sub_force ? sub_negative : sub_top[slot][1];
   end
@@ -226,14 +327,6 @@ module fine_edge
       sample_force[slot] <= value_force[slot];
       sample_negative[slot] <= value_negative[slot];
     end
-    sample_a <= sub_a;
-    sample_b <= sub_b;
-    sample_sum <= sub_sum;
-    sample_difference <= sub_a - sub_b;
-    sample_a_plus_two_b <= sub_a + (sub_b <<< 1);
-    sample_two_a_plus_b <= (sub_a <<< 1) + sub_b;
-    sample_a_minus_two_b <= sub_a - (sub_b <<< 1);
-    sample_two_a_minus_b <= (sub_a <<< 1) - sub_b;
   end
 
   // Tests: a sample passes when its value plus (row - 2)*B + (column - 2)*A is not negative.
@@ -247,47 +340,36 @@ module fine_edge
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_test_row
-    logic [1:0] row;
-
-    if (ROWS == 4) begin : g_full
-      assign row = 2'(r);
-    end
-    else begin : g_half
-      assign row = {sample_half, 1'(r)};
-    end
-
     for (genvar column = 0; column < 4; column++) begin : g_test_column
-      logic signed [29:0] offset;
-      logic negate;
+      logic [29:0] offset;
 
-      always_comb begin
-        unique case ({row, 2'(column)})
-          4'b00_00: offset = 30'(sample_sum) <<< 1;
-          4'b00_01: offset = 30'(sample_a_plus_two_b);
-          4'b00_10: offset = 30'(sample_b) <<< 1;
-          4'b00_11: offset = 30'(sample_a_minus_two_b);
-          4'b01_00: offset = 30'(sample_two_a_plus_b);
-          4'b01_01: offset = 30'(sample_sum);
-          4'b01_10: offset = 30'(sample_b);
-          4'b01_11: offset = 30'(sample_difference);
-          4'b10_00: offset = 30'(sample_a) <<< 1;
-          4'b10_01: offset = 30'(sample_a);
-          4'b10_10: offset = '0;
-          4'b10_11: offset = 30'(sample_a);
-          4'b11_00: offset = 30'(sample_two_a_minus_b);
-          4'b11_01: offset = 30'(sample_difference);
-          4'b11_10: offset = 30'(sample_b);
-          default: offset = 30'(sample_sum);
-        endcase
-      end
+      assign offset = 30'(signed'(sample_offset[r][column]));
 
-      assign negate = row[1] ? (column < 2) : (column != 3);
-
+      // The test needs only the sign of value + offset (+ 1 where the offset is subtracted), bit
+      // 29 of a 30-bit add. Its carry is formed from the generate and propagate of four blocks,
+      // kept as nets so that synthesis maps each block on its own and the carry crosses a block
+      // in one gate.
       for (genvar slot = 0; slot < 4; slot++) begin : g_test_slot
-        logic [30:0] total;
+        logic [29:0] value;
+        (* keep *) logic [3:0] block_generate;
+        (* keep *) logic [3:0] block_propagate;
+        logic [4:0] block_carry;
+        logic sign;
 
-        assign total = {30'(sample_value[slot]), 1'b1} + {offset ^ {30{negate}}, negate};
-        assign pass[4*(4*r+column)+slot] = slot_force[slot] ? ~slot_negative[slot] : ~total[30];
+        assign value = 30'(sample_value[slot]);
+        for (genvar block = 0; block < 4; block++) begin : g_block
+          localparam int LOW = 8 * block;
+          localparam int WIDTH = block < 3 ? 8 : 5;
+          logic [WIDTH:0] block_sum;
+
+          assign block_sum = {1'b0, value[LOW +: WIDTH]} + {1'b0, offset[LOW +: WIDTH]};
+          assign block_generate[block] = block_sum[WIDTH];
+          assign block_propagate[block] = &(value[LOW +: WIDTH] ^ offset[LOW +: WIDTH]);
+          assign block_carry[block + 1] = block_generate[block] | (block_propagate[block] & block_carry[block]);
+        end
+        assign block_carry[0] = sample_negate[r][column];
+        assign sign = value[29] ^ offset[29] ^ block_carry[4];
+        assign pass[4*(4*r+column)+slot] = slot_force[slot] ? ~slot_negative[slot] : ~sign;
       end
     end
   end

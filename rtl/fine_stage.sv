@@ -516,6 +516,22 @@ module fine_stage
   logic [3:0] sub_rest;
   logic [1:0] sub_index;
   logic sample_half;
+  logic select_load;
+  logic [3:0] select_next;
+  logic select_clk;
+
+  // The 4x4 block in issue changes when an 8x8 block enters the sub stage and after the last
+  // half of each block. Each edge registers the block's offset with it, so that the sample add
+  // starts from a register and not from the one-hot select's fan-out to every edge's bits.
+  assign select_load = sub_take | (advance & ((HALVES == 1) | sub_half));
+  assign select_next = sub_take ? (accept_all & (~accept_all + 4'd1)) : (sub_rest & (~sub_rest + 4'd1));
+
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (select_load | rst),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
 
   for (genvar i = 0; i < 4; i++) begin : g_edge
     fine_edge u_edge (
@@ -524,12 +540,14 @@ module fine_stage
       .base_clk       (base_clk),
       .sub_clk        (sub_clk),
       .sample_clk     (sample_clk),
+      .select_clk     (select_clk),
       .record_edge    (record_line.edges[i]),
       .corner_samples (corner_samples),
       .pick_column    ({pick_tile[1:0], pick_block[1:0]}),
       .pick_row       ({pick_tile[3:2], pick_block[3:2]}),
-      .sub_select     (sub_current),
-      .sample_half    (sample_half),
+      .select_next    (select_next),
+      .select_base    (sub_take),
+      .sub_half       (sub_half),
       .accept         (edge_accept[i]),
       .pass           (edge_pass[i])
     );
@@ -542,9 +560,11 @@ module fine_stage
   assign sub_last = (sub_rest == '0) & ((HALVES == 1) | sub_half);
 
   always_ff @(posedge clk) begin
+    if (select_load) begin
+      sub_current <= select_next;
+    end
     if (sub_take) begin
       sub_pending <= accept_all;
-      sub_current <= accept_all & (~accept_all + 4'd1);
       sub_half <= 1'b0;
     end
     else if (advance) begin
@@ -553,7 +573,6 @@ module fine_stage
       end
       else begin
         sub_pending <= sub_rest;
-        sub_current <= sub_rest & (~sub_rest + 4'd1);
         sub_half <= 1'b0;
       end
     end

@@ -377,9 +377,11 @@ def check_scan(block, settings):
                 continue
             gated = [gate for gate in gates if gate.findITerm("B").getNet() == test_mode
                      or gate.findITerm("A").getNet() == test_mode]
+            # The last flop may also drive a functional port; the chain itself must leave
+            # through the test_mode gate to its own scan output and nowhere else.
             ends = [bterm.getName() for gate in gated for bterm in
                     (gate.findITerm("Y").getNet().getBTerms() if gate.findITerm("Y").getNet() else [])]
-            ends += [name for name in ports]
+            ends += [name for name in ports if name.startswith("scan_out")]
             if ends != [f"scan_out[{chain}]"] or not gated:
                 problems.append(f"chain {chain} ends at {ends or 'nothing'}, "
                                 f"{'through' if gated else 'without'} a test_mode gate")
