@@ -804,3 +804,50 @@ reads, at SS and FF::
 Earlier tree figures in this file (cts-base, cts-frozen and the first
 grt-channel reading of +71.5 ps) were made with the platform's estimate.
 The figure on a routed, extracted database is still to be measured.
+
+Fine stage registers: place-offset and place-blockcarry
+-------------------------------------------------------
+
+grt-channel's failing paths all started at a select: the sample add at
+the one-hot select of the 4x4 block in issue (``sub_current``), and the
+sample tests at the row-pair select (``sample_half``). Read on its tree
+database with placement parasitics, ``sample_half`` reached the tests'
+offsets after 225 ps of buffers (598 to 824 ps), and ``sub_current`` the
+sample add after 210 ps, each ahead of a ripple-mapped carry of 580 to
+620 ps. Both selects are known a cycle earlier, so two RTL changes move
+them ahead of a register (``rtl/fine_edge.sv``, ``rtl/fine_stage.sv``):
+
+- The 4x4 block's offset (A, B or A + B) has its own register in each
+  edge, loaded on a clock gate of its own whenever the block select is,
+  from the base stage's values as an 8x8 block enters and from the sub
+  stage's after that.
+- The eight pixel offsets of the row pair under test are picked by
+  ``sub_half`` and complemented in the sub stage, and registered with the
+  sample values. They take the place of the eight combined terms (A + 2B
+  and so on) registered before, at 29 bits instead of 26 to 28.
+
+place-offset has these two changes alone. place-blockcarry adds kept block
+generate and propagate nets to both adds, as in place-keep: the tests take
+their sign from four blocks, the sample add picks each 8-bit block's sum
+by its carry. Both placed in the frozen outline with 8 um channels and
+timed like place-frozen (ideal clocks, placement parasitics, SS,
+``func``, ``flow/report_timing.tcl``):
+
+================  ========  =========  ===========  ==========  =============================
+Run               Cells     Area um2   WNS (ps)     TNS (ns)    Worst group
+================  ========  =========  ===========  ==========  =============================
+place-frozen      92,229    38,236     -142.7       -4.82       fine stage (90 endpoints)
+place-offset      90,878    38,118     -102.1       -7.08       bin pointers; fine -86.4
+place-blockcarry  96,609    38,773     -54.9        -0.40       bin pointers; fine -17.5
+================  ========  =========  ===========  ==========  =============================
+
+In place-offset the selects are gone, but the tests' 30-bit carries came
+out as a 15-gate ripple chain again, and the offset register's sign bit
+reached them through four buffers. In place-blockcarry the fine stage's
+worst test path is 904 ps with the blocks held; 20 endpoints fail, 15 of
+them bin pointers fed from the read port's retry bin (-54.9 ps), a path
+that passed in place-frozen. ``scripts/check_floorplan.py`` passes every
+rule on it: utilization 45.3%, highest local density 54.0%, 9.2% SLVT of
+95,401 cells. The bench passes all 15 runs, and fails all 11 it runs with
+the tests' carry in forced to 0 (tried in a copy). place-blockcarry is
+the RTL of commit 093fab2.
