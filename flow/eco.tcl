@@ -81,7 +81,58 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Vt swap on the failing paths only
-repair_timing -setup -sequence "vt_swap" -skip_last_gasp -verbose
+# repair_timing's Vt move crashes on a routed database read from disk (its
+# incremental global route has no grid), so the swap is a loop of its own.
+# Each round moves the cells of the worst path to every failing endpoint to
+# SLVT, while the SLVT share stays under 24%.
+set slvt_cap 0.24
+set cells_total [expr {[dict get [vt_counts] L] + [dict get [vt_counts] R] + [dict get [vt_counts] SL]}]
+set slvt_count [dict get [vt_counts] SL]
+set db_libs [[ord::get_db] getLibs]
+
+proc slvt_master {master} {
+  if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
+    return ""
+  }
+  foreach lib $::db_libs {
+    set found [$lib findMaster $name]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return ""
+}
+
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set moved 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set target [slvt_master [$inst getMaster]]
+      if {$target eq "" || $slvt_count >= $slvt_cap * $cells_total} {
+        continue
+      }
+      replace_cell $cell [$target getName]
+      incr slvt_count
+      incr moved
+    }
+  }
+  eco_line [format "round %2d     %4d failing endpoints, %5d cells moved to SLVT" $round [llength $paths] $moved]
+  if {$moved == 0} {
+    break
+  }
+}
 
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
