@@ -319,6 +319,11 @@ def two_list_entries(program):
     return accept
 
 
+def single_entry(bin_index):
+    """Exactly one 4x4 block, in the given bin."""
+    return lambda line, result: [tile for tile, _ in result.entries] == [bin_index]
+
+
 def tile_margin_lines(program):
     """Short lines that reach into a tile only near the reject corner of a side edge, passing the tile
     test by 0 to 1023. There is one for every tile, side edge and quarter of that margin."""
@@ -670,17 +675,23 @@ def poll_bin(program):
         program.drain()
         program.perf_end(PHASE_POLL)
 
-    # A bin polled with a backlog while it is written again. Reads then take entries two at a time
-    # behind a write, and the count runs down through the whole lower half of its range.
-    for bin_index in (9, 15):
+    # Every bin polled with a backlog while it is written again. Reads then take entries two at a time
+    # behind a write, and the count runs down through the whole lower half of its range. Each bin keeps
+    # its own pointers and counts, so each one gets the whole sequence.
+    for bin_index in range(16):
         tx, ty = bin_index % 4, bin_index // 4
         program.reader(READER_OFF)
         program.write(CONTROL, 0)
-        for index in range(2):
+        for index in range(3):
             tile_box(program, tx, ty, 1, 1, vertical=index == 1)
         program.poll(BIN_COUNT + bin_index, program.pending_bins[bin_index], 0x1FF)
         program.backlog(bin_index)
         program.reader(READER_POLL, poll_bin=bin_index)
+
+        # In a dense stream the next write is issued in the cycle of every double read. Lone writes
+        # 8 cycles apart leave double reads with no write behind them, which step the count down by two.
+        for _ in range(6):
+            short_line(program, single_entry(bin_index), gap=8)
         tile_box(program, tx, ty, 1, 1)
         for _ in range(12):
             medium_line(program, bins=[bin_index], entries=(2, 12))
