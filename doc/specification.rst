@@ -354,7 +354,22 @@ halos. The targets are 48% on the base revision and 52% on the final one.
 The outline is fixed at RTL freeze from the first routed base run and then
 frozen for both revisions.
 
-The RTL is frozen at commit d6cac2d. The first routed base run, route-base,
+The RTL was first frozen at commit d6cac2d. In the frozen outline the
+global route then missed setup by 117.9 ps at the fine stage's sample tests
+(grt-channel), and every failing path began at a select: the one-hot select
+of the 4x4 block in issue ahead of the sample add, and the row-pair select
+ahead of the tests' offsets, each with 200 to 400 ps of buffered fan-out
+before a carry that synthesis mapped as a ripple chain. The freeze was
+lifted for one change to the fine stage. The block offset and the row
+pair's pixel offsets are now registered a stage earlier, where the selects
+are already known, and both adds form their carries from kept block
+generate and propagate nets. Behaviour, latency and throughput are
+unchanged, and the testbench passes every run. The RTL is frozen again at
+commit 093fab2, which placed at -54.9 ps with ideal clocks against -142.7
+ps (place-blockcarry) and reached -21.4 ps after repair at global route
+(grt-blockcarry).
+
+The first routed base run, route-base,
 was made in a trial core of 308.7 x 205.2 um. Its standard cells and taps
 cover 14,764 um2, and the 21 macros with their halos 28,933 um2, so the
 trial core gives 42.9%. The outline of both revisions follows from these
@@ -371,6 +386,11 @@ Die                                    301.482 x 200.988 um
 Utilization, base                      47.9%
 Utilization, final (8% more logic)     51.8%
 =====================================  ======================
+
+With the RTL of commit 093fab2 the standard cells and taps covered 15,071
+um2 after repair at global route (grt-blockcarry), 49.3% of this core and
+1.3 points over the base revision's target. The outline stays as derived
+until a routed run of that RTL gives its figure.
 
 The core is 738 rows tall. The bin array (165.8 x 169.2 um with the gap
 between its rows) fits with 30 um to spare in height, and 134 um of width
