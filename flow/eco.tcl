@@ -58,7 +58,8 @@ proc eco_vt {label} {
 
 # Parasitics of the routed wires, read for each corner. ECO_ESTIMATE=1 takes
 # placement estimates instead, for a trial of the script on an unrouted
-# database; such a run stops before it writes anything.
+# database; such a run stops before it writes anything. Its figures after the
+# swap are not meaningful, since the swapped cells' nets lose their estimates.
 if {[info exists ::env(ECO_ESTIMATE)]} {
   estimate_parasitics -placement
 } else {
@@ -103,30 +104,53 @@ proc slvt_master {master} {
   return ""
 }
 
+# A faster cell also shortens the hold paths through it, so cells whose
+# output has less hold slack than the guard (ps, as get_property reports
+# slack) keep their flavour.
+set hold_guard 20.0
+
+proc hold_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
   if {[llength $paths] == 0} {
     break
   }
-  set moved 0
+  # Path ends go stale once the timing changes, so the cells are listed first.
+  set candidates {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} {
-        continue
+      if {$cell ne ""} {
+        dict set candidates [get_full_name $cell] $cell
       }
-      set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      set target [slvt_master [$inst getMaster]]
-      if {$target eq "" || $slvt_count >= $slvt_cap * $cells_total} {
-        continue
-      }
-      replace_cell $cell [$target getName]
-      incr slvt_count
-      incr moved
     }
+  }
+  set moved 0
+  dict for {name cell} $candidates {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set target [slvt_master [$inst getMaster]]
+    if {$target eq "" || $slvt_count >= $slvt_cap * $cells_total} {
+      continue
+    }
+    if {[hold_slack $cell] < $hold_guard} {
+      continue
+    }
+    replace_cell $cell [$target getName]
+    incr slvt_count
+    incr moved
   }
   eco_line [format "round %2d     %4d failing endpoints, %5d cells moved to SLVT" $round [llength $paths] $moved]
   if {$moved == 0} {
