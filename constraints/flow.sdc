@@ -4,3 +4,7 @@
 # repairs their hold, which the shift mode checks at sign-off.
 source $::env(BLOCK_ROOT)/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# Shift mode times scan_in against the first flop of its chain, so the flow
+# repairs that hold path although the functional constraints leave it out.
+reset_path -hold -from [get_ports {scan_in[*]}]

@@ -161,7 +161,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr index
   }
 
-  # Chain output, gated by test_mode so that it is constant in functional use
+  # Chain output, gated by test_mode so that it is constant in functional use,
+  # and buffered like every other output port
   set port_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port_out getNet]
   if {$old_net ne "NULL"} {
@@ -173,8 +174,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set output_gate [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
   [$output_gate findITerm A] connect $previous
   [$output_gate findITerm B] connect $test_mode
-  [$output_gate findITerm Y] connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_chain_${chain}_gated"]
+  [$output_gate findITerm Y] connect $gated_net
   place_near $output_gate $core_left [pin_height $port_out]
+  set output_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  [$output_buffer findITerm A] connect $gated_net
+  [$output_buffer findITerm Y] connect $out_net
+  place_near $output_buffer $core_left [pin_height $port_out]
 
   puts [format "Scan chain %2d: %4d flops on %s" $chain [llength $flops] \
     [expr {$chain < $core_chains ? "clk" : "reg_clk"}]]

@@ -379,8 +379,8 @@ def check_scan(block, settings):
                      or gate.findITerm("A").getNet() == test_mode]
             # The last flop may also drive a functional port; the chain itself must leave
             # through the test_mode gate to its own scan output and nowhere else.
-            ends = [bterm.getName() for gate in gated for bterm in
-                    (gate.findITerm("Y").getNet().getBTerms() if gate.findITerm("Y").getNet() else [])]
+            ends = [port for gate in gated if gate.findITerm("Y").getNet()
+                    for port in follow(gate.findITerm("Y").getNet())[2]]
             ends += [name for name in ports if name.startswith("scan_out")]
             if ends != [f"scan_out[{chain}]"] or not gated:
                 problems.append(f"chain {chain} ends at {ends or 'nothing'}, "
