@@ -67,8 +67,11 @@ set_input_delay {*}$core 0 [get_ports $scan_core]
 set_input_delay {*}$register 0 [get_ports {scan_in[15]}]
 # A static input is bounded to one clk period.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# A static input needs no hold check.
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# A static input needs no hold check. The flow's constraints keep it, for
+# the shift mode's sake.
+if {![info exists ::scan_in_hold]} {
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+}
 
 # Reset inputs
 # rst_n and reg_rst_n are asynchronous and reach only the first stage of their
