@@ -1,4 +1,4 @@
-# Scan enable tree
+# Scan enable and test mode trees
 #
 # Case analysis holds scan_en constant in both timed modes, so repair never
 # buffers it, yet it reaches every scan flop and changes between shift and
@@ -52,28 +52,39 @@ proc buffer_groups {groups master prefix} {
   return $inputs
 }
 
-set port [$block findBTerm scan_en]
-set scan_en [$port getNet]
-set loads {}
-foreach iterm [$scan_en getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $x $y $iterm]
+# Buffer tree from a port to all its loads, with its root next to the pin
+proc buffer_tree {name leaf_size trunk_size} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port [$block findBTerm $name]
+  set port_net [$port getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
   }
+
+  set leaves [buffer_groups [clusters $loads $leaf_size] [$db findMaster BUFx4_ASAP7_75t_L] ${name}_leaf]
+  set trunks [buffer_groups [clusters $leaves $trunk_size] [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_trunk]
+
+  set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_root_buffer]
+  set root_net [odb::dbNet_create $block ${name}_root]
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  foreach trunk $trunks {
+    [lindex $trunk 2] connect $root_net
+  }
+  set box [$port getBBox]
+  $root setLocation [[$block getCoreArea] xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $root setPlacementStatus PLACED
+
+  puts "$name: [llength $loads] loads, [llength $leaves] leaf and [llength $trunks] trunk buffers"
 }
 
-set leaves [buffer_groups [clusters $loads 32] [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
-set trunks [buffer_groups [clusters $leaves 16] [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_trunk]
+buffer_tree scan_en 32 16
 
-set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_root_buffer]
-set root_net [odb::dbNet_create $block scan_en_root]
-[$root findITerm A] connect $scan_en
-[$root findITerm Y] connect $root_net
-foreach trunk $trunks {
-  [lindex $trunk 2] connect $root_net
-}
-set box [$port getBBox]
-$root setLocation [[$block getCoreArea] xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
-$root setPlacementStatus PLACED
-
-puts "Scan enable: [llength $loads] loads, [llength $leaves] leaf and [llength $trunks] trunk buffers"
+# test_mode is held by case analysis as well, and its loads (the scan output
+# gates among them) spread over the die: unbuffered, its slew reached 546 ps.
+buffer_tree test_mode 8 16

@@ -352,7 +352,6 @@ def check_scan(block, settings):
         print(f"INFO scan: {len(scan_flops)} scan flops, chains not stitched yet")
         return
 
-    test_mode = block.findBTerm("test_mode").getNet()
     seen = set()
     chains = []
     problems = []
@@ -375,8 +374,8 @@ def check_scan(block, settings):
                 length += 1
                 net = flop.findITerm("QN").getNet()
                 continue
-            gated = [gate for gate in gates if gate.findITerm("B").getNet() == test_mode
-                     or gate.findITerm("A").getNet() == test_mode]
+            gated = [gate for gate in gates if "test_mode" in
+                     (clock_root(gate.findITerm("A")), clock_root(gate.findITerm("B")))]
             # The last flop may also drive a functional port; the chain itself must leave
             # through the test_mode gate to its own scan output and nowhere else.
             ends = [port for gate in gated if gate.findITerm("Y").getNet()
