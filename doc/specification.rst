@@ -418,8 +418,10 @@ it, the block list between coarse and fine, setup and its store in the
 south-west and the line FIFO in the north-west corner under the line input
 pins. The bridge and the scan ports use the west edge.
 
-Signals route on M2 to M7. The power grid uses M1 and M2 rails, straps
-that reach every macro's M4 supply stripes, and M8 and M9 straps. The
+Signals route on M2 to M7. The power grid uses M1 and M2 rails, M5 straps
+that reach every macro's M4 supply stripes, and straps on M6 to M9. A via
+stack from M5 straight to M8 left M6 and M7 pads 1.6 um tall, against the
+deck's 640 nm width limit on M6 (route-channel). The
 block's supply pins are its M9 straps.
 
 Clock tree
