@@ -104,20 +104,23 @@ proc slvt_master {master} {
   return ""
 }
 
-# A faster cell also shortens the hold paths through it, so cells whose
-# output has less hold slack than the guard (ps, as get_property reports
-# slack) keep their flavour.
-set hold_guard 20.0
+# A faster cell also shortens the hold paths through it, so the cells on any
+# hold path with under 20 ps of slack keep their flavour. They are found from
+# paths: a pin slack read between swaps left the timing graph inconsistent
+# (grt-blockcarry's ECO then reported -574 ps with no failing endpoint).
+set hold_guard 20
 
-proc hold_slack {cell} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
+proc path_cells {paths} {
+  set cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        dict set cells [get_full_name $cell] $cell
+      }
     }
   }
-  return $worst
+  return $cells
 }
 
 for {set round 1} {$round <= 20} {incr round} {
@@ -125,30 +128,28 @@ for {set round 1} {$round <= 20} {incr round} {
   if {[llength $paths] == 0} {
     break
   }
-  # Path ends go stale once the timing changes, so the cells are listed first.
-  set candidates {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne ""} {
-        dict set candidates [get_full_name $cell] $cell
-      }
-    }
-  }
-  set moved 0
+  # Path ends go stale once the timing changes, so every query comes before
+  # the first swap of the round.
+  set candidates [path_cells $paths]
+  set hold_cells [path_cells [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_guard]]
+  set swaps {}
   dict for {name cell} $candidates {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [dict exists $hold_cells $name]} {
       continue
     }
     set target [slvt_master [$inst getMaster]]
-    if {$target eq "" || $slvt_count >= $slvt_cap * $cells_total} {
-      continue
+    if {$target ne ""} {
+      lappend swaps $cell [$target getName]
     }
-    if {[hold_slack $cell] < $hold_guard} {
-      continue
+  }
+  set moved 0
+  foreach {cell target} $swaps {
+    if {$slvt_count >= $slvt_cap * $cells_total} {
+      break
     }
-    replace_cell $cell [$target getName]
+    replace_cell $cell $target
     incr slvt_count
     incr moved
   }
