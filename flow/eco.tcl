@@ -1,12 +1,13 @@
 # Timing ECO on the routed database
 #
-# The routed and filled database is extracted, and the setup-failing paths
+# The routed and filled database is extracted (flow/eco_extract.tcl, in a
+# session of its own), and the setup-failing paths
 # then take faster Vt flavours of their cells. An ASAP7 cell has the same
 # footprint and pins in all three flavours, so the routing stays as it is and
 # only the cell masters change. Hold and the SLVT share are reported after
 # the swap; the final stage extracts and reports the result again.
 #
-# Reads 5_3_fillcell.odb, writes 5_4_eco.odb, 5_4_eco.sdc and the report
+# Reads 5_3_fillcell.odb and 5_4_eco_in.spef, writes 5_4_eco.odb, 5_4_eco.sdc and the report
 # 5_4_eco.rpt. A run that ends with unrouted nets fails.
 
 utl::set_metrics_stage "eco__{}"
@@ -63,10 +64,7 @@ proc eco_vt {label} {
 if {[info exists ::env(ECO_ESTIMATE)]} {
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
-  file delete $::env(DESIGN_NAME).totCap
+  # flow/eco_extract.tcl wrote the SPEF in a session of its own.
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
   }
