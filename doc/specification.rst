@@ -366,8 +366,9 @@ are already known, and both adds form their carries from kept block
 generate and propagate nets. Behaviour, latency and throughput are
 unchanged, and the testbench passes every run. The RTL is frozen again at
 commit 093fab2, which placed at -54.9 ps with ideal clocks against -142.7
-ps (place-blockcarry) and reached -21.4 ps after repair at global route
-(grt-blockcarry).
+ps (place-blockcarry), reached -21.4 ps after repair at global route
+(grt-blockcarry) and met setup at every corner once routed (+0.8 ps at SS,
+route-blockcarry).
 
 The first routed base run, route-base,
 was made in a trial core of 308.7 x 205.2 um. Its standard cells and taps

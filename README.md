@@ -10,52 +10,46 @@ rectangular lines) on one outline and one pin placement.
 
 ![Routed base revision](doc/images/routed.png)
 
-The picture is the routed base revision of run route-base in the trial
-outline, with its signal wires (the bin array at the east end under its
-M5 to M7 routes, the line FIFO at the north-west, the setup store at the
-south-west and the block list in the middle, pins on the north and west
-edges). `doc/images/placed.png` shows the cells of grt-channel in the frozen
-outline after global routing, with the gaps between stacked macros and the
-8 um channels inside each bin pair (drawn by `flow/layout_image.tcl`).
+The picture is the routed base revision of run route-blockcarry in the
+frozen outline, with its signal wires: the bin array at the east end under
+its M5 to M7 routes, the line FIFO at the north-west, the setup store at
+the south-west and the block list in the middle, with pins on the north and
+west edges (drawn by `flow/layout_image.tcl`). `doc/images/placed.png`
+shows the cells of grt-channel after global routing.
 
 ## Status
 
-The base revision's RTL is frozen (commit d6cac2d). In the trial outline it
-was taken through the clock tree, global and detailed routing, the final
-database and GDS (route-base). In the frozen outline, with a gap between
-stacked macros against route-base's nine M4 spacing violations and bin
-channels of 8 um, it has been placed, given its tree and routed globally
-(grt-channel). Setup still misses there by 117.9 ps, so it was not routed
-in detail, and the whole `signoff` run on a routed database is still to be
-made. The design is not signed off.
-
-The miss is the fine stage's sample tests: synthesis maps their adders as
-ripple chains. Prefix adders mapped on their own closed most of it
-(-65.9 ps placed) but took the utilization to 56.7%, beyond the frozen
-outline's targets; other synthesis trials made it worse (`runs/runs.rst`).
-Channels of 6 um had left the tree's gated branches 250 to 300 ps late once
-routed, with hold failing at 2,873 endpoints (grt-frozen); at 8 um hold is
-met after repair. Every open item is listed in `signoff/pending`.
+The base revision's RTL is frozen at commit 093fab2. It was routed in
+detail in the frozen outline (route-blockcarry) and judged by a whole
+`signoff run` in `func` and `shift` at every corner. Setup is met at every
+corner, by 0.8 ps at SS. The run ends `SIGNOFF FAIL`: hold misses on scan
+inputs, clock slew on gated branches, slew on 40 pins, unbuffered scan
+outputs, routing rules and the DRC deck. Each miss stands in
+`signoff/pending` with its figure, and the fixes already in the flow
+(listed in `runs/runs.rst`) have not yet been routed. The design is not
+signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -117.9 ps, TNS -4.12 ns after repair at global route | grt-channel |
-| Placed timing | within 5% of the period (-47 ps) | WNS -142.7 ps (placed, ideal clock); -146.5 ps with 8 um channels | place-frozen, grt-channel |
-| Register clock | 5 ns | met | grt-channel |
-| Hold | met at FF with delay cells allowed | met with a 10 ps margin after repair at global route, 781 hold buffers | grt-channel |
-| Port registers | within 5% of the period of the mean arrival | -4.5 to +45.7 ps at SS, -3.7 to +43.8 at FF (tree database, clock wires estimated on M5) | grt-channel's tree, `make clock-skew` |
-| Cells | about 50,000 | 84,505 after synthesis (92,229 with the record prefetch), 102,328 after global route | synth-fw8, grt-channel |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +0.8 ps at SS, met at TT and FF | route-blockcarry, `signoff` |
+| Placed timing | within 5% of the period (-47 ps) | WNS -54.9 ps (placed, ideal clock) | place-blockcarry |
+| Register clock | 5 ns | met | route-blockcarry, `signoff` |
+| Hold | met at FF with delay cells allowed | -19.3 ps at FF in `func` (138 endpoints), -61.3 ps at SS in `shift` from `scan_in` | route-blockcarry, `signoff` |
+| Port registers | within 5% of the period of the mean arrival | 36.7 ps at SS (bound 47.15 ps), 272 registers | route-blockcarry, `signoff` clocks |
+| Clock slew | 60 ps | 352 ps at TT, 277 of 13,382 clock pins over | route-blockcarry, `signoff` clocks |
+| Cells | about 50,000 | 96,588 after synthesis, 105,005 after routing | route-blockcarry |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | bench workload |
 | `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
 | `read_latency_cycles` | at most 4 | 4 | bench workload |
-| Outline | 1.5:1, long side north | die 301.482 x 200.988 um (frozen); trial die 310.4 x 206.9 um | place-frozen |
-| Utilization | 48% base, 52% final | 48.0% after repair at global route | grt-channel |
-| Local density outside the bin array | at most 60% | 56.2% placed, 74.2% after repair at global route | grt-channel |
-| SLVT share | at most 25% of cells | 15.2% | grt-channel |
-| Scan | 16 chains, one clock each | 15 x 876 or 877 flops on `clk`, 83 on `reg_clk`; shift simulation passes on the tree database | cts-frozen, `make scan-shift` |
-| Routing | no violation, no overflow | frozen outline: no overflow after 20 rip-up iterations, not routed in detail; trial outline: 9 M4 spacing violations at abutted macros | grt-channel, route-base |
-| Static IR drop | 3% per rail | not run yet | |
+| Outline | 1.5:1, long side north | die 301.482 x 200.988 um (frozen) | route-blockcarry |
+| Utilization | 48% base, 52% final | 49.3% after repair at global route | grt-blockcarry |
+| Local density outside the bin array | at most 60% | 68.4% after repair at global route | grt-blockcarry |
+| SLVT share | at most 25% of cells | 9.5% | route-blockcarry |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-blockcarry, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; detailed route clean in the router, but `signoff` finds minimum area and corner spacing misses | route-blockcarry |
+| Static IR drop | 3% per rail | 0.79% on VDD, 0.77% on VSS | route-blockcarry, `signoff` ir |
+| Power | from the workload | 107.5 mW at TT, 91.6 mW of it in the macros | route-blockcarry, `signoff` power |
 
 ## Layout of the repository
 
