@@ -36,9 +36,12 @@ ci:
 # Whole sign-off of the base revision from a clean checkout
 # The flow runs to GDS, then signoff and the project's own scripts. Every
 # one of them runs however the others end, and the target fails if any did.
+# The run's main figures are compared with runs/signoff.csv; RECORD=--record
+# writes them there instead, for a run that is to become the record.
+RECORD ?=
 signoff: gds images
 	status=0; \
-	$(SIGNOFF) -j 8 --out build/signoff/line_coverage || status=1; \
+	$(SIGNOFF) -j 8 $(RECORD) --out build/signoff/line_coverage || status=1; \
 	$(MAKE) --no-print-directory layout-scripts || status=1; \
 	scripts/four_state.sh $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	exit $$status

@@ -38,7 +38,12 @@ export ADDER_MAP_FILE =
 # CORE_HEIGHT alone sets it. The height is rounded to an even number of rows,
 # so that the die is exactly 1.5:1 with the core on the site grid, and the
 # core keeps a margin of 0.864 um (16 sites, 18 M4 tracks) to the die.
-CORE_HEIGHT ?= 199.26
+# The routed base revision of the frozen RTL covered 15,071 um2 with
+# standard cells and taps (route-blockcarry), 49.3% of a core 738 rows
+# tall. At 746 rows (302.994 x 201.420 um) that area, with the hold and
+# clock cells added since, comes to about 48%, and 8% more logic to about
+# 52%, the targets of the Line coverage unit specification (Floorplan).
+CORE_HEIGHT ?= 201.42
 CORE_ROWS := $(shell awk 'BEGIN { print 2 * int($(CORE_HEIGHT) / 0.54 + 0.5) }')
 OUTLINE := $(shell awk 'BEGIN { m = 0.864; h = $(CORE_ROWS) * 0.27; w = 1.5 * h + m; \
   printf "%.3f %.3f %.3f %.3f %.3f %.3f", w + 2 * m, h + 2 * m, m, m, w + m, h + m }')
@@ -77,7 +82,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
 export BLOCK_SDC = $(BLOCK_ROOT)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN = 10
+# Routing took about 30 ps of a 10 ps hold margin on scan inputs behind long
+# gated leaf nets (route-blockcarry, -19.3 ps at FF). The leaves are now
+# split after the tree (flow/clock_leaves.tcl), and the margin is 20 ps.
+export HOLD_SLACK_MARGIN = 20
 # The stock metrics reports take minutes a stage and are not read.
 export SKIP_REPORT_METRICS = 1
 

@@ -1,6 +1,7 @@
 # After the clock tree
 
 source $::env(BLOCK_ROOT)/flow/sram_clock.tcl
+source $::env(BLOCK_ROOT)/flow/clock_leaves.tcl
 detailed_placement
 
 # Port budgets count from the tree's mean arrival.
