@@ -95,7 +95,7 @@ define clock_sessions
 	@mkdir -p $(2)
 	rm -f $(foreach corner,$(3),$(2)/$(corner).log)
 	for corner in $(3); do \
-	  CHECK_CORNER=$$corner CHECK_ODB=$(abspath $(1)) $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(abspath $(1)) CHECK_SPEF=$(abspath $(2))/$$corner.spef $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) \
 	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
 endef

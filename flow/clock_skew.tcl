@@ -22,6 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The extraction stays in the database until it is written out and read
+  # back; without this the timer saw no wire at all.
+  write_spef $::env(CHECK_SPEF)
+  read_spef $::env(CHECK_SPEF)
   puts "CLOCKS parasitics extracted"
 } else {
   # Clock wires as the tree builder counted them (flow/cts_prepare.tcl):
