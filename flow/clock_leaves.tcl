@@ -1,17 +1,20 @@
-# Long clock nets split after the tree
-# The tree builder leaves some nets of gated branches spread over up to
-# 140 um of half-perimeter with no leaf buffer (the read port's hold
-# registers, bin pair 6, the pointers of bins 14 and 15). Routed on the
-# lower layers, their far clock pins saw up to 352 ps of slew against the
-# 60 ps limit (route-blockcarry). Each clock net whose driver and sinks span
-# more than $leaf_span um is split here: its sinks are bisected along the
-# longer side until each group spans at most $group_span um, and each group
-# gets a buffer of the tree's own kind at its centre; where the sinks lie
-# close together but far from the driver, one buffer goes half way. The buffer adds one
-# stage, and takes the long wire's delay off the far sinks. Only leaf nets
-# are split, so that no path through the tree gains more than one stage;
-# nets that feed a buffer or a macro, and the port's own net, are left
-# alone.
+# Long clock leaves split after the tree
+# The tree builder leaves some leaf nets of gated branches spread over up to
+# 140 um of half-perimeter (the read port's hold registers, bin pair 6, the
+# pointers of bins 14 and 15). Routed on the lower layers, their far clock
+# pins saw up to 352 ps of slew against the 60 ps limit (route-blockcarry).
+# Each leaf net whose driver and sinks span more than $leaf_span um is split
+# here: its sinks are bisected along the longer side until each group spans
+# at most $group_span um, the leaf's buffer moves to the first group, and
+# each other group gets a copy of that buffer, fed from the same net; where
+# the sinks lie close together far from their buffer, the buffer moves to
+# them. No
+# path through the tree gains a stage. A first version added a buffer
+# stage under each group instead: the registers behind it launched 32 ps
+# later, the fine stage's sums failed setup by 40 ps after repair, and hold
+# repair, held back by setup, left 78 ps (route-leaves, clock tree stage).
+# Only leaf nets driven by a buffer are split; nets that feed a buffer or a
+# macro, and the port's own net, are left alone.
 
 set leaf_block [ord::get_db_block]
 set leaf_dbu [$leaf_block getDbUnitsPerMicron]
@@ -99,8 +102,17 @@ set leaf_index 0
 set leaf_split 0
 foreach entry $leaf_nets {
   lassign $entry net sinks span
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set driver_master [$driver_inst getMaster]
+  set input [$driver_inst findITerm A]
+  if {![string match {BUF*} [$driver_master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    puts [format "clock_leaves: %s spans %.0f um, driven by %s, left as it is" \
+      [$net getName] $span [$driver_master getName]]
+    continue
+  }
   set groups [leaf_groups $sinks $leaf_group_span]
-  lassign [leaf_xy [$net getFirstOutput]] driver_x driver_y
+  set first 1
   foreach group $groups {
     set x 0
     set y 0
@@ -110,19 +122,20 @@ foreach entry $leaf_nets {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    # Sinks close together but far from the driver: the buffer goes half
-    # way, so that each of the two wires has half the length.
-    if {[llength $groups] == 1} {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
+    set y [expr {$y - $y % 270}]
+    if {$first} {
+      # The leaf's own buffer moves to the first group and keeps it.
+      $driver_inst setLocation $x $y
+      set first 0
+      continue
     }
-    set buffer [odb::dbInst_create $leaf_block $leaf_master "clkleaf_buf_$leaf_index"]
-    $buffer setLocation $x [expr {$y - $y % 270}]
-    $buffer setPlacementStatus PLACED
+    set clone [odb::dbInst_create $leaf_block $driver_master "clkleaf_buf_$leaf_index"]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
     set leaf [odb::dbNet_create $leaf_block "clkleaf_net_$leaf_index"]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
+    [$clone findITerm A] connect [$input getNet]
+    [$clone findITerm Y] connect $leaf
     foreach point $group {
       set iterm [lindex $point 2]
       $iterm disconnect
@@ -130,9 +143,14 @@ foreach entry $leaf_nets {
     }
     incr leaf_index
   }
-  puts [format "clock_leaves: %s spans %.0f um over %d sinks, split into %d groups" \
-    [$net getName] $span [llength $sinks] [llength $groups]]
+  if {[llength $groups] == 1} {
+    puts [format "clock_leaves: %s spans %.0f um with its sinks within %.0f um, buffer moved to them" \
+      [$net getName] $span $leaf_group_span]
+  } else {
+    puts [format "clock_leaves: %s spans %.0f um over %d sinks, split into %d leaves" \
+      [$net getName] $span [llength $sinks] [llength $groups]]
+  }
   incr leaf_split
 }
 global_connect
-puts "clock_leaves: $leaf_split of [llength $leaf_nets] long clock nets split, $leaf_index buffers"
+puts "clock_leaves: $leaf_split of [llength $leaf_nets] long clock leaves split or moved, $leaf_index buffers added"

@@ -1,0 +1,176 @@
+# Hold ECO on the routed database, after the setup Vt swap
+#
+# Repair at global route keeps a margin, and routing can still take more
+# than that from a hold path: route-blockcarry ended 19.3 ps short at FF on
+# scan inputs behind gated clocks. Here the cells on each hold path with
+# under $hold_target ps of slack take a slower Vt flavour (SLVT to LVT, LVT
+# to RVT), one step a round, where the setup slack through the cell stays at
+# least $setup_guard ps; where slowed cells share a setup path that then
+# fails, they get their first flavour back. An ASAP7 cell has the same footprint and pins in
+# all three flavours, so the routing stays as it is. Delay cells would need
+# a new detailed route: on route-blockcarry's database the router took up
+# the whole design again (10% in 5 minutes at 23 GB), so none is added here.
+#
+# Reads 5_4_eco.odb and 5_4_eco_in.spef, writes 5_4_eco_hold.odb and .sdc,
+# and adds to the report 5_4_eco.rpt.
+
+utl::set_metrics_stage "eco_hold__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+set_propagated_clock [all_clocks]
+source $::env(BLOCK_ROOT)/flow/final_rc.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
+}
+
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
+proc hold_line {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# Both in ps, the SDC's unit
+set hold_target 5.0
+set setup_guard 30.0
+set db_libs [[ord::get_db] getLibs]
+
+proc hold_summary {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    hold_line [format "%-12s %-4s setup WNS %8.1f ps   hold WNS %8.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  hold_line [format "%-12s failing endpoints over both corners: setup %d, hold %d" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# The next slower flavour of a master, or "" for RVT and for cells with no
+# flavours
+proc slower_master {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] == 0 \
+      && [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] == 0} {
+    return ""
+  }
+  foreach lib $::db_libs {
+    set found [$lib findMaster $slower]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return ""
+}
+
+hold_summary "before hold"
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+  # Path ends go stale at the next query, and the timing graph at the first
+  # swap: every query of a round comes first.
+  set cells [dict create]
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  if {[llength $paths] == 0} {
+    break
+  }
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      dict set cells [get_full_name $cell] [list $cell $pin]
+    }
+  }
+  set swaps {}
+  set guarded 0
+  dict for {name entry} $cells {
+    lassign $entry cell pin
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set target [slower_master [$inst getMaster]]
+    if {$target eq ""} {
+      continue
+    }
+    set setup [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < $setup_guard} {
+      incr guarded
+      continue
+    }
+    lappend swaps $cell [$target getName]
+  }
+  foreach {cell target} $swaps {
+    replace_cell $cell $target
+  }
+  hold_line [format "round %d      %d endpoints under %.0f ps; %d cells slowed, %d kept for setup" \
+    $round [llength $paths] $hold_target [expr {[llength $swaps] / 2}] $guarded]
+  if {[llength $swaps] == 0} {
+    break
+  }
+}
+
+# Setup paths through several slowed cells can lose more than the guard:
+# cells on any path that now fails setup go back to their first flavour.
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set reverts [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $masters_before [$inst getName]] \
+          && [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
+        dict set reverts $name [list $cell [dict get $masters_before [$inst getName]]]
+      }
+    }
+  }
+  dict for {name entry} $reverts {
+    replace_cell {*}$entry
+  }
+  hold_line [format "setup %d      %d endpoints fail setup; %d slowed cells on their paths restored" \
+    $round [llength $paths] [dict size $reverts]]
+  if {[dict size $reverts] == 0} {
+    break
+  }
+}
+
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "the hold swap added instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters_before $name] ne $master} {
+    incr swapped
+    regsub {_ASAP7_75t_(SL|L|R)$} [dict get $masters_before $name] {} old_base
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {} new_base
+    if {$old_base ne $new_base} {
+      error "the hold swap changed $name from [dict get $masters_before $name] to $master"
+    }
+  }
+}
+hold_line "hold swap    $swapped cells to a slower Vt flavour, none added, moved or resized"
+hold_summary "after hold"
+close $report
+
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_hold.sdc
