@@ -370,33 +370,31 @@ ps (place-blockcarry), reached -21.4 ps after repair at global route
 (grt-blockcarry) and met setup at every corner once routed (+0.8 ps at SS,
 route-blockcarry).
 
-The first routed base run, route-base,
-was made in a trial core of 308.7 x 205.2 um. Its standard cells and taps
-cover 14,764 um2, and the 21 macros with their halos 28,933 um2, so the
-trial core gives 42.9%. The outline of both revisions follows from these
-figures:
+The first routed base run, route-base, was made in a trial core of 308.7 x
+205.2 um, and from its area the outline was first set to a core of 299.754
+x 199.260 um (738 rows). With the RTL of commit 093fab2 the routed base
+revision (route-blockcarry) covered more than that estimate, and the
+outline of both revisions follows from its figures:
 
 =====================================  ======================
 Figure                                 Value
 =====================================  ======================
-Standard cells and taps, base          14,764 um2
-Macros and halos                       28,933 um2
-Core                                   299.754 x 199.260 um
-Core area left after macros and halos  30,796 um2
-Die                                    301.482 x 200.988 um
-Utilization, base                      47.9%
-Utilization, final (8% more logic)     51.8%
+Standard cells and taps, base          15,071 um2
+Macros and halos                       29,053 um2
+Core                                   302.994 x 201.420 um
+Core rows                              746
+Die                                    304.722 x 203.148 um
+Utilization, base (expected)           about 48%
+Utilization, final (8% more logic)     about 52%
 =====================================  ======================
 
-With the RTL of commit 093fab2 the standard cells and taps covered 15,071
-um2 after repair at global route (grt-blockcarry), 49.3% of this core and
-1.3 points over the base revision's target. The outline stays as derived
-until a routed run of that RTL gives its figure.
-
-The core is 738 rows tall. The bin array (165.8 x 169.2 um with the gap
-between its rows) fits with 30 um to spare in height, and 134 um of width
-is left west of it for the logic. The flow uses this outline
-(``CORE_HEIGHT`` 199.26) from commit a0dbc81 on.
+In the 738-row core the base revision came to 49.3%, 1.3 points over its
+target; 746 rows add 1,300 um2 of core and leave room for the hold and
+clock cells added since. The measured figure of the base revision in this
+outline is in the runs record (``runs/runs.rst``) and the README. The bin
+array (165.8 x 169.2 um with the gap between its rows) fits with 32 um to
+spare in height, and 137 um of width is left west of it for the logic. The
+flow uses this outline (``CORE_HEIGHT`` 201.42) from commit d05929f on.
 
 A macro that stands on another keeps a gap of 1.152 um (24 placement steps,
 over four rows) to it: the two rows of the bin array and the two halves of
