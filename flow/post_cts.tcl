@@ -13,6 +13,7 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # Hold repair may use the delay cells, which the platform's list bars.
 unset_dont_use [get_lib_cells HB*xp67*]
 repair_timing_helper
+source $::env(BLOCK_ROOT)/flow/hold_scan.tcl
 detailed_placement
 check_placement -verbose
 set_dont_use [get_lib_cells HB*xp67*]

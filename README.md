@@ -81,8 +81,8 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make gds` | The flow on to the clock tree, routing, the timing ECO (`make eco`, `flow/eco.tcl`: Vt swap on the routed database, no routing change), the final database and GDS |
-| `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts and the four-state check |
+| `make gds` | The flow on to the clock tree, routing, the timing ECO (`make eco`: a faster Vt on setup paths, `flow/eco.tcl`, then a slower Vt on hold paths, `flow/eco_hold.tcl`, both on the routed database with no routing change), the final database and GDS |
+| `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts and the four-state check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make layout-scripts` | Scan shift simulation, clock skew and port registers, SLVT share on the final database (`-negative` runs each on a planted fault) |
 | `make ci` | Case check, bench with its coverage and mutants, flow through placement with its checks, `signoff --early`, four-state check |
 
