@@ -56,9 +56,9 @@ VT_DB ?= $(LAYOUT_DB)
 LAYOUT_CHECKS := build/layout_checks
 
 .PHONY: layout-scripts layout-scripts-negative scan-shift scan-shift-negative \
-  clock-skew clock-skew-negative vt-share vt-share-negative
+  clock-skew clock-skew-negative vt-share vt-share-negative floorplan-final
 
-layout-scripts: scan-shift clock-skew vt-share
+layout-scripts: scan-shift clock-skew vt-share floorplan-final
 layout-scripts-negative: scan-shift-negative clock-skew-negative vt-share-negative
 
 # Scan shift through all 16 chains; SCAN_DB may also be a netlist
@@ -118,6 +118,11 @@ clock-skew-negative:
 	grep -E "^FAIL slow: port register u_bins.u_read_port.cov_data\[0\]\S* \(clk, cov_data\[0\]" \
 	  $(CLOCK_NEGATIVE)/verdict.log
 	@echo "clock skew rejects a port register whose clock is delayed"
+
+# Floorplan rules, utilization and local density on the final database
+# (make check-floorplan-negative shows the same script failing)
+floorplan-final:
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --db $(LAYOUT_DB) --config flow/config.mk
 
 # SLVT share of the logic cells
 vt-share:
