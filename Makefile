@@ -42,7 +42,7 @@ RECORD ?=
 signoff: gds images
 	status=0; \
 	$(SIGNOFF) -j 8 $(RECORD) --out build/signoff/line_coverage || status=1; \
-	$(MAKE) --no-print-directory layout-scripts || status=1; \
+	$(MAKE) --no-print-directory -k layout-scripts || status=1; \
 	scripts/four_state.sh $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	exit $$status
 

@@ -85,6 +85,21 @@ class Netlist:
                 gates.append((inst, inverted))
         return scan_inputs, gates
 
+    def through_buffers(self, net, port, inverted=0, depth=0):
+        """The inversion from a net to a port through buffers and inverters, or None."""
+        if net == port:
+            return inverted
+        if depth > 16:
+            return None
+        for inst, pin in self.loads.get(net, []):
+            cell = self.cells[inst]
+            if PASS_THROUGH.match(cell) and pin == "A":
+                found = self.through_buffers(self.pins[inst].get("Y"), port,
+                                             inverted ^ bool(INVERTING.match(cell)), depth + 1)
+                if found is not None:
+                    return found
+        return None
+
     def buffered(self, net):
         """A net and its copies behind buffers."""
         nets, pending = set(), [self.find(net)]
@@ -151,7 +166,12 @@ def main():
                     faults.append(f"chain {chain} stops at {flop}, whose QN is open")
                     break
                 continue
-            ends = [(inst, inverted) for inst, inverted in gates if netlist.pins[inst].get("Y") == out_port]
+            # A gate drives its scan output directly or through the output buffer.
+            ends = []
+            for inst, inverted in gates:
+                through = netlist.through_buffers(netlist.pins[inst].get("Y"), out_port)
+                if through is not None:
+                    ends.append((inst, inverted ^ through))
             if not gates:
                 faults.append(f"chain {chain} breaks after {length} flops, with no scan input or scan_out gate")
                 break

@@ -10,8 +10,8 @@ rectangular lines) on one outline and one pin placement.
 
 ![Routed base revision](doc/images/routed.png)
 
-The picture is the routed base revision of run route-blockcarry in the
-frozen outline, with its signal wires: the bin array at the east end under
+The picture is the routed base revision of run route-leaves in the
+746-row outline, with its signal wires: the bin array at the east end under
 its M5 to M7 routes, the line FIFO at the north-west, the setup store at
 the south-west and the block list in the middle, with pins on the north and
 west edges (drawn by `flow/layout_image.tcl`). `doc/images/placed.png`
@@ -19,37 +19,46 @@ shows the cells of grt-channel after global routing.
 
 ## Status
 
-The base revision's RTL is frozen at commit 093fab2. It was routed in
-detail in the frozen outline (route-blockcarry) and judged by a whole
-`signoff run` in `func` and `shift` at every corner. Setup is met at every
-corner, by 0.8 ps at SS. The run ends `SIGNOFF FAIL`: hold misses on scan
-inputs, clock slew on gated branches, slew on 40 pins, unbuffered scan
-outputs, routing rules and the DRC deck. Each miss stands in
-`signoff/pending` with its figure, and the fixes already in the flow
-(listed in `runs/runs.rst`) have not yet been routed. The design is not
-signed off.
+The base revision's RTL is frozen at commit 093fab2. `make signoff` rebuilt
+it from a clean clone to GDS (route-leaves: the clock tree stage at commit
+3179a13, every later stage at 83e2cd5, whose changes touch no earlier
+stage's inputs) and ran the whole `signoff run` in `func` and `shift` at
+every corner and the project's scripts. The run ends `SIGNOFF FAIL`, and
+the design is not signed off.
+
+Closed in that run: hold in both modes at every corner, placement timing,
+the scan output buffers, the DRC deck, routing, LVS, static drop, power,
+the gate-level and equivalence checks, the scan shift through all 16
+chains, the four-state check and the SLVT share.
+
+Open, each in `signoff/pending` with its figure: setup at one endpoint
+(-3.5 ps at SS), one port register 2.9 ps outside its bound at SS, clock
+slew at 74 of 13,382 clock pins (187 ps against 60 ps), data slew at 80
+pins at SS, utilization 49.3% against 48%, local density 76.4% against
+60%, and the locked cell count that misstates the specification.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +0.8 ps at SS, met at TT and FF | route-blockcarry, `signoff` |
-| Placed timing | within 5% of the period (-47 ps) | WNS -54.9 ps (placed, ideal clock) | place-blockcarry |
-| Register clock | 5 ns | met | route-blockcarry, `signoff` |
-| Hold | met at FF with delay cells allowed | -19.3 ps at FF in `func` (138 endpoints), -61.3 ps at SS in `shift` from `scan_in` | route-blockcarry, `signoff` |
-| Port registers | within 5% of the period of the mean arrival | 36.7 ps at SS (bound 47.15 ps), 272 registers | route-blockcarry, `signoff` clocks |
-| Clock slew | 60 ps | 352 ps at TT, 277 of 13,382 clock pins over | route-blockcarry, `signoff` clocks |
-| Cells | about 50,000 | 96,588 after synthesis, 105,005 after routing | route-blockcarry |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack -3.5 ps at SS (1 of 28,933 endpoints), met at TT and FF | route-leaves, `signoff` |
+| Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps, TNS -0.05 ns (placed, ideal clock) | place-leaves |
+| Register clock | 5 ns | met | route-leaves, `signoff` |
+| Hold | met at FF with delay cells allowed | +4.2 ps at FF, met in `func` and `shift` at every corner; 12,673 hold cells | route-leaves, `signoff` |
+| Port registers | within 5% of the period of the mean arrival | 50.0 ps at SS for 1 of 272 registers (bound 47.15 ps); TT and FF met | route-leaves, `signoff` clocks |
+| Clock slew | 60 ps | 187 ps at TT, 74 of 13,382 clock pins over | route-leaves, `signoff` clocks |
+| Pin slew | 320 ps | 397 ps at SS, 80 pins over | route-leaves, `signoff` electrical |
+| Cells | about 50,000 | 96,588 after synthesis, 111,851 after routing | route-leaves |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | bench workload |
 | `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
 | `read_latency_cycles` | at most 4 | 4 | bench workload |
-| Outline | 1.5:1, long side north | die 301.482 x 200.988 um (frozen) | route-blockcarry |
-| Utilization | 48% base, 52% final | 49.3% after repair at global route | grt-blockcarry |
-| Local density outside the bin array | at most 60% | 68.4% after repair at global route | grt-blockcarry |
-| SLVT share | at most 25% of cells | 9.5% | route-blockcarry |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-blockcarry, `make scan-shift` |
-| Routing | no violation, no overflow | no overflow; detailed route clean in the router, but `signoff` finds minimum area and corner spacing misses | route-blockcarry |
-| Static IR drop | 3% per rail | 0.79% on VDD, 0.77% on VSS | route-blockcarry, `signoff` ir |
-| Power | from the workload | 107.5 mW at TT, 91.6 mW of it in the macros | route-blockcarry, `signoff` power |
+| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-leaves |
+| Utilization | 48% base, 52% final | 49.3% (15,731 um2 over 31,894 um2) | route-leaves, `make floorplan-final` |
+| Local density outside the bin array | at most 60% | 76.4% at (101, 111) um | route-leaves, `make floorplan-final` |
+| SLVT share | at most 25% of cells | 9.3% | route-leaves, `make vt-share` |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-leaves, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-leaves |
+| Static IR drop | 3% per rail | 0.78% on VDD, 1.62% on VSS | route-leaves, `signoff` ir |
+| Power | from the workload | 107.6 mW at TT | route-leaves, `signoff` power |
 
 ## Layout of the repository
 
