@@ -1,20 +1,9 @@
 # Long clock leaves split after the tree
-# The tree builder leaves some leaf nets of gated branches spread over up to
-# 140 um of half-perimeter (the read port's hold registers, bin pair 6, the
-# pointers of bins 14 and 15). Routed on the lower layers, their far clock
-# pins saw up to 352 ps of slew against the 60 ps limit (route-blockcarry).
-# Each leaf net whose driver and sinks span more than $leaf_span um is split
-# here: its sinks are bisected along the longer side until each group spans
-# at most $group_span um, the leaf's buffer moves to the first group, and
-# each other group gets a copy of that buffer, fed from the same net; where
-# the sinks lie close together far from their buffer, the buffer moves to
-# them. No
-# path through the tree gains a stage. A first version added a buffer
-# stage under each group instead: the registers behind it launched 32 ps
-# later, the fine stage's sums failed setup by 40 ps after repair, and hold
-# repair, held back by setup, left 78 ps (route-leaves, clock tree stage).
-# Only leaf nets driven by a buffer are split; nets that feed a buffer or a
-# macro, and the port's own net, are left alone.
+# The tree builder leaves some gated leaves spread over up to 140 um, and
+# their far pins reached 352 ps of slew against 60 ps once routed. We split
+# such a leaf between copies of its own buffer, fed from the same net, so
+# that no path gains a stage; an added stage made the fine stage's launch
+# 32 ps late (route-leaves, first try).
 
 set leaf_block [ord::get_db_block]
 set leaf_dbu [$leaf_block getDbUnitsPerMicron]

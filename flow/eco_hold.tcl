@@ -1,18 +1,8 @@
 # Hold ECO on the routed database, after the setup Vt swap
-#
-# Repair at global route keeps a margin, and routing can still take more
-# than that from a hold path: route-blockcarry ended 19.3 ps short at FF on
-# scan inputs behind gated clocks. Here the cells on each hold path with
-# under $hold_target ps of slack take a slower Vt flavour (SLVT to LVT, LVT
-# to RVT), one step a round, where the setup slack through the cell stays at
-# least $setup_guard ps; where slowed cells share a setup path that then
-# fails, they get their first flavour back. An ASAP7 cell has the same footprint and pins in
-# all three flavours, so the routing stays as it is. Delay cells would need
-# a new detailed route: on route-blockcarry's database the router took up
-# the whole design again (10% in 5 minutes at 23 GB), so none is added here.
-#
-# Reads 5_4_eco.odb and 5_4_eco_in.spef, writes 5_4_eco_hold.odb and .sdc,
-# and adds to the report 5_4_eco.rpt.
+# Cells on failing hold paths take a slower Vt, one step a round, and go
+# back where a setup path then fails. All three flavours share a footprint,
+# so the routing stays. Delay cells would need a new detailed route, which
+# took up the whole design again in a trial.
 
 utl::set_metrics_stage "eco_hold__{}"
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -1,19 +1,15 @@
-# Hold on scan inputs after the tree's timing repair
-# Chains are stitched by location before the tree, so a chain can pass from
-# one gated branch to another whose clock arrives up to 180 ps later. The
-# resizer's hold repair left such scan inputs failing: in route-leaves'
-# clock tree stage, 148 of the 149 hold misses were scan inputs, down to
-# -82.1 ps at SS (walker start registers into the setup stage's output
-# record), each with over 800 ps of setup slack. Here each scan input still
-# under the hold margin gets a hold delay cell in front of its pin, one a
-# round, beside its flop; the cell drives only that pin, so no other path
-# changes. The resizer's estimates then time the new nets.
+# Hold on scan inputs after timing repair
+# Chains are stitched by location before the tree, so a chain can cross
+# into a branch clocked 180 ps later, and the resizer left such scan inputs
+# failing. Each one gets a delay cell in front of its pin, which drives
+# only that pin.
 
 set scan_hold_block [ord::get_db_block]
 set scan_hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 if {$scan_hold_master eq "NULL"} {
   error "hold_scan: no master HB4xp67_ASAP7_75t_R"
 }
+
 # The flow's hold margin, in ps as the SDC
 set scan_hold_target $::env(HOLD_SLACK_MARGIN)
 set scan_hold_added 0
