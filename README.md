@@ -98,8 +98,8 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
 (synthesis and placement of the whole design, and beside them the bench,
 its coverage and its mutants), against an aim of 20 minutes. The last
-whole run, from a clean clone of commit 496aa2a, printed
-`ci: 8 passed, 0 failed` after 24 minutes.
+whole run, from a clean clone of commit ce6e2af, printed
+`ci: 8 passed, 0 failed` after 28 minutes.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
