@@ -225,10 +225,17 @@ same edge as the last read from the macro, behind it, so order is kept.
 ``FINE_WIDTH`` is 8 or 16. A width between them would leave lanes idle on
 a block's last cycle and deliver only 8 pixels per cycle. The first full
 synthesis gave 89,222 cells at 16 and 84,505 at 8, so ``FINE_WIDTH`` is 8,
-the width nearest the planned 50,000 cells, and the fine stage evaluates two
-rows of a 4x4 block per cycle. Most of the fine stage's area is the per-block
-arithmetic and its pipeline registers, which do not scale with the width, so
-halving the width saves only 5% of the cells.
+the smallest allowed width, and the fine stage evaluates two rows of a 4x4
+block per cycle. Most of the fine stage's area is the per-block arithmetic
+and its pipeline registers, which do not scale with the width, so halving
+the width saves only 5% of the cells.
+
+Planned size. The requirements estimate about 50,000 cells. Trial synthesis
+corrected that estimate: 84,505 cells at ``FINE_WIDTH`` 8, the smallest
+allowed width, and 96,588 for the frozen RTL (commit 093fab2, route-leaves
+in the runs record). The planned size is therefore about 100,000 synthesised
+cells, the ``cells`` value of the sign-off limits. Nothing is added to the
+design or cut from it to move the count.
 
 Memories
 --------

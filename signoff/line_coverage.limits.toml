@@ -2,6 +2,8 @@
 
 kind = "block"
 kit = "asap7"
+# Planned size, corrected at trial synthesis: FINE_WIDTH 8, the smallest
+# allowed width, gave 84,505 cells and the frozen RTL 96,588
 cells = 100000
 
 [limits]
@@ -92,3 +94,10 @@ max = 2.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 4.0
+
+# Outline frozen at RTL freeze for both revisions: die 304.722 x 203.148 um,
+# 1.5:1 with the long side north, from 48% utilization of the base revision
+[[goal]]
+figure = "die_area_um2"
+min = 61900.0
+max = 61910.0
