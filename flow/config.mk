@@ -71,6 +71,10 @@ export SCAN_EXCLUDE = *u_sync*
 # density outside the bin array must stay at or below 60%. At 0.55 the cells
 # facing the setup store's 1,046 pins reached 60.4%.
 export PLACE_DENSITY = 0.50
+# Routing pushed 80 data pins past the 320 ps slew limit at SS, up to 397 ps
+# (route-leaves). Repair before routing aims a quarter below the limit.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_ROOT)/flow/supplies.tcl
 

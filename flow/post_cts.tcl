@@ -1,7 +1,8 @@
 # After the clock tree
 
-source $::env(BLOCK_ROOT)/flow/sram_clock.tcl
 source $::env(BLOCK_ROOT)/flow/clock_leaves.tcl
+source $::env(BLOCK_ROOT)/flow/clock_balance.tcl
+source $::env(BLOCK_ROOT)/flow/sram_clock.tcl
 detailed_placement
 
 # Port budgets count from the tree's mean arrival.

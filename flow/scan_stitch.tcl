@@ -1,10 +1,8 @@
-# Scan stitching by location after global placement
+# Scan stitching by clock gate and location after global placement
 #
 # The reg_clk flops form the last chain and the clk flops share the others, so
-# no chain mixes the two domains. Each clk chain takes a horizontal band of
-# flops, runs east along its lower half and back west along its upper half,
-# so that both of its ends lie near the scan pins on the west edge. SDFHx1
-# has only QN, so every stage inverts the shifted data.
+# no chain mixes the two domains. SDFHx1 has only QN, so every stage inverts
+# the shifted data.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -106,26 +104,116 @@ foreach inst [$block getInsts] {
 }
 
 # Chain order
-# A band is split at its median height. The lower half runs east, the upper
-# half runs back west.
-proc band_order {flops} {
-  set flops [lsort -integer -index 1 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set lower [lsort -integer -index 0 [lrange $flops 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 0 [lrange $flops $half end]]
-  return [lmap flop [concat $lower $upper] {lindex $flop 2}]
+# Neighbours in a chain should share a clock leaf, or the shift path crosses
+# two branches of the tree and needs hold cells. Flops are grouped by the
+# clock gate that drives them, each group is walked in strips across its
+# longer side, the groups follow one another by nearest centroid from the
+# west edge, and the whole walk is cut into chains of equal length.
+proc clock_gate_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return root
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return root
+    }
+  }
+}
+
+proc strip_order {flops} {
+  set xs [lmap flop $flops {lindex $flop 0}]
+  set ys [lmap flop $flops {lindex $flop 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # Strips of 5.4 um (20 rows) run along the longer side.
+  set pitch 5400
+  if {$width >= $height} {
+    set along 0
+    set across 1
+    set base [tcl::mathfunc::min {*}$ys]
+  } else {
+    set along 1
+    set across 0
+    set base [tcl::mathfunc::min {*}$xs]
+  }
+  set keyed {}
+  foreach flop $flops {
+    set strip [expr {([lindex $flop $across] - $base) / $pitch}]
+    set position [lindex $flop $along]
+    if {$strip % 2} {
+      set position [expr {-$position}]
+    }
+    lappend keyed [list $strip $position [lindex $flop 2]]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap flop $keyed {lindex $flop 2}]
+}
+
+proc gate_walk {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate_of [[lindex $flop 2] findITerm CLK]] $flop
+  }
+  set pending {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      incr sum_x [lindex $flop 0]
+      incr sum_y [lindex $flop 1]
+    }
+    set count [llength $members]
+    lappend pending [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
+  }
+  set x [tcl::mathfunc::min {*}[lmap group $pending {lindex $group 0}]]
+  set y 0
+  set walk {}
+  while {[llength $pending]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach group $pending {
+      set distance [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $pending $best] x y gate
+    set pending [lreplace $pending $best $best]
+    lappend walk {*}[strip_order [dict get $groups $gate]]
+  }
+  puts "Scan order: [dict size $groups] clock gate groups"
+  return $walk
 }
 
 set order {}
-set core_flops [lsort -integer -index 1 [dict get $domains clk]]
+set core_walk [gate_walk [dict get $domains clk]]
 set core_chains [expr {$chains - 1}]
-set count [llength $core_flops]
+set count [llength $core_walk]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend order [band_order [lrange $core_flops $first $last]]
+  lappend order [lrange $core_walk $first $last]
 }
-lappend order [band_order [dict get $domains reg_clk]]
+lappend order [gate_walk [dict get $domains reg_clk]]
 
 # Connections
 set scan_en [[$block findBTerm scan_en] getNet]
