@@ -99,6 +99,9 @@ export MAX_ROUTING_LAYER = M7
 # The router met its last violation by the seventh pass (route-base); passes
 # beyond twenty do not converge and only cost time.
 export DETAILED_ROUTE_END_ITERATION = 20
+# A violation report after every pass, to see where the first pass's
+# violations sit (30,848 on route-leaves)
+export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -verbose 1 -drc_report_iter_step 1
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
