@@ -101,11 +101,11 @@ define clock_sessions
 endef
 
 clock-skew:
-	$(call clock_sessions,$(CLOCK_DB),$(LAYOUT_CHECKS)/clock_skew,slow fast)
-	python3 flow/clock_skew.py $(LAYOUT_CHECKS)/clock_skew slow fast
+	$(call clock_sessions,$(CLOCK_DB),$(LAYOUT_CHECKS)/clock_skew,slow typical fast)
+	python3 flow/clock_skew.py $(LAYOUT_CHECKS)/clock_skew slow typical fast
 
 # The output register of cov_data[0] with its clock delayed by a chain of
-# buffers must fail the port register bound.
+# buffers must fail the port register bound and the skew bound.
 CLOCK_NEGATIVE := $(LAYOUT_CHECKS)/clock_skew_negative
 
 clock-skew-negative:
@@ -117,7 +117,8 @@ clock-skew-negative:
 	  echo "clock skew passed a delayed port register"; exit 1; fi
 	grep -E "^FAIL slow: port register u_bins.u_read_port.cov_data\[0\]\S* \(clk, cov_data\[0\]" \
 	  $(CLOCK_NEGATIVE)/verdict.log
-	@echo "clock skew rejects a port register whose clock is delayed"
+	grep -E "^FAIL slow: clk skew \S+ ps at its flops" $(CLOCK_NEGATIVE)/verdict.log
+	@echo "clock skew rejects a port register whose clock is delayed, and the skew it makes"
 
 # Floorplan rules, utilization and local density on the final database
 # (make check-floorplan-negative shows the same script failing)

@@ -3,7 +3,9 @@
 #   python3 flow/clock_skew.py FOLDER [CORNER ...]
 #
 # A port register may sit at most 5% of its clock's period from the mean
-# arrival at that clock's flops, at every corner.
+# arrival at that clock's flops, at every corner. The skew of clk at its
+# flops is bounded at the slow corner (Line coverage unit specification,
+# Clock tree).
 
 import re
 import statistics
@@ -12,9 +14,10 @@ from pathlib import Path
 
 PORT_REGISTER_SHARE = 0.05
 CLOCKS = ("clk", "reg_clk")
+SKEW_BOUNDS = {("slow", "clk"): 60.0}
 
 folder = Path(sys.argv[1])
-corners = sys.argv[2:] or ["slow", "fast"]
+corners = sys.argv[2:] or ["slow", "typical", "fast"]
 failures = []
 
 
@@ -63,6 +66,9 @@ for corner in corners:
         means[clock] = statistics.fmean(flops)
         print(f"  {clock:7s} insertion {min(flops):7.1f} / {means[clock]:7.1f} / {max(flops):7.1f} ps "
               f"(min / mean / max over {len(flops)} flops), skew {max(flops) - min(flops):6.1f} ps")
+        bound = SKEW_BOUNDS.get((corner, clock))
+        if bound is not None and max(flops) - min(flops) > bound:
+            fail(f"{corner}: {clock} skew {max(flops) - min(flops):.1f} ps at its flops, bound {bound:.1f} ps")
         if macros:
             print(f"  {clock:7s} macros    {min(macros):7.1f} / {statistics.fmean(macros):7.1f} / "
                   f"{max(macros):7.1f} ps over {len(macros)} macro clock pins")
@@ -90,4 +96,5 @@ for corner in corners:
 if failures:
     print(f"CLOCK SKEW FAILED: {len(failures)} findings")
     sys.exit(1)
-print("CLOCK SKEW PASSED: every port register within 5% of its clock's period of the mean arrival")
+print("CLOCK SKEW PASSED: skew within its bound, and every port register within 5% of its "
+      "clock's period of the mean arrival")

@@ -106,3 +106,5 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -verbose 1 -drc_report_iter_ste
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(BLOCK_ROOT)/flow/final_rc.tcl
+# Typical corner of the clock report (make clock-skew)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
