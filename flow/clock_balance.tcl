@@ -5,8 +5,8 @@
 # branch is measured with the timer and moved toward the mean arrival of
 # the clock's ungated registers. A late branch takes its clock through a
 # new buffer from a net further up its own path, and an early one gets
-# buffers in front. Clock gates move with their whole group, leaf buffers
-# on their own. No branch is moved above the clock gate it sits under.
+# buffers in front. A gate moves with its whole group, in three passes.
+# No branch is moved above the clock gate it sits under.
 
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
@@ -15,9 +15,6 @@ set balance_tolerance 8.0
 set balance_step 18.0
 set balance_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set balance_tap 25.0
-if {![info exists ::balance_levels]} {
-  set ::balance_levels {gate gate gate}
-}
 set balance_index 0
 set balance_loads {}
 
@@ -79,7 +76,7 @@ proc balance_path_up {input} {
   return $path
 }
 
-# Registers of a clock with their leaf driver and clock gate
+# Registers of a clock with their clock gate
 proc balance_sinks {clock} {
   sta::find_timing
   set sinks {}
@@ -93,7 +90,6 @@ proc balance_sinks {clock} {
       continue
     }
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set leaf [[balance_driver [$iterm getNet]] getInst]
     set gate root
     set walk $iterm
     while {1} {
@@ -111,7 +107,7 @@ proc balance_sinks {clock} {
         break
       }
     }
-    lappend sinks [list [expr {[$path arrival] * 1e12}] $leaf $gate]
+    lappend sinks [list [expr {[$path arrival] * 1e12}] $gate]
   }
   return $sinks
 }
@@ -199,19 +195,14 @@ proc balance_report {clock label} {
     [tcl::mathfunc::max {*}$arrivals] $mean [balance_median $arrivals]]
 }
 
-# One pass over the branches of one level: gates or leaf drivers
-proc balance_pass {clock target level} {
+# One pass over the clock gates
+proc balance_pass {clock target} {
   global balance_tolerance
   set groups [dict create]
   foreach sink [balance_sinks $clock] {
-    lassign $sink arrival leaf gate
-    if {$level eq "gate"} {
-      if {$gate eq "root"} {
-        continue
-      }
+    lassign $sink arrival gate
+    if {$gate ne "root"} {
       dict lappend groups $gate $arrival
-    } else {
-      dict lappend groups $leaf $arrival
     }
   }
   global balance_loads
@@ -230,7 +221,7 @@ proc balance_pass {clock target level} {
   foreach move $moves {
     balance_apply $move
   }
-  puts "clock_balance: $clock $level pass moved [llength $moves] of [dict size $groups] branches"
+  puts "clock_balance: $clock gate pass moved [llength $moves] of [dict size $groups] gates"
   return [llength $moves]
 }
 
@@ -242,7 +233,7 @@ foreach clock {clk reg_clk} {
   set sinks [balance_sinks $clock]
   set ungated {}
   foreach sink $sinks {
-    if {[lindex $sink 2] eq "root"} {
+    if {[lindex $sink 1] eq "root"} {
       lappend ungated [lindex $sink 0]
     }
   }
@@ -253,11 +244,9 @@ foreach clock {clk reg_clk} {
   }
   balance_report $clock before
   puts [format "clock_balance: %s target %.1f ps" $clock $target]
-  foreach level $::balance_levels {
+  for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -placement
-    if {![balance_pass $clock $target $level]} {
-      continue
-    }
+    balance_pass $clock $target
   }
   estimate_parasitics -placement
   balance_report $clock after
