@@ -53,12 +53,13 @@ LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_DB ?= $(LAYOUT_DB)
 CLOCK_DB ?= $(LAYOUT_DB)
 VT_DB ?= $(LAYOUT_DB)
+HOLD_DB ?= $(LAYOUT_DB)
 LAYOUT_CHECKS := build/layout_checks
 
 .PHONY: layout-scripts layout-scripts-negative scan-shift scan-shift-negative \
-  clock-skew clock-skew-negative vt-share vt-share-negative floorplan-final
+  clock-skew clock-skew-negative vt-share vt-share-negative floorplan-final hold-cells
 
-layout-scripts: scan-shift clock-skew vt-share floorplan-final
+layout-scripts: scan-shift clock-skew vt-share floorplan-final hold-cells
 layout-scripts-negative: scan-shift-negative clock-skew-negative vt-share-negative
 
 # Scan shift through all 16 chains; SCAN_DB may also be a netlist
@@ -119,6 +120,13 @@ clock-skew-negative:
 	  $(CLOCK_NEGATIVE)/verdict.log
 	grep -E "^FAIL slow: clk skew \S+ ps at its flops" $(CLOCK_NEGATIVE)/verdict.log
 	@echo "clock skew rejects a port register whose clock is delayed, and the skew it makes"
+
+# Hold cells and the pins they end on (a report, for the runs table)
+hold-cells:
+	@mkdir -p $(LAYOUT_CHECKS)
+	HOLD_DB=$(HOLD_DB) openroad -no_init -exit scripts/hold_cells.tcl > $(LAYOUT_CHECKS)/hold_cells.log 2>&1
+	grep "^HOLD cells [0-9]" $(LAYOUT_CHECKS)/hold_cells.log
+	grep "^HOLD cells ending" $(LAYOUT_CHECKS)/hold_cells.log
 
 # Floorplan rules, utilization and local density on the final database
 # (make check-floorplan-negative shows the same script failing)
