@@ -170,3 +170,89 @@ Second review
        acknowledge it sampled before the core side can serve the request
        again.
      - ``test=short_reset``
+
+Closure and final revision review
+---------------------------------
+
+The plan for closing the base revision and building the final one was
+reviewed against the budgets, the limits and the first full pass
+(route-leaves). Its faults and fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - A 60% bound on local density cannot hold beside 48% utilization.
+       West of the array about 22,700 um2 is free and 12,800 um2 of cells
+       sit there, close to 56% on average, and route-leaves routed clean
+       at 76.4% in its densest window.
+     - Medium
+     - The bound is derived again from the floorplan's figures and from
+       where a converging route puts its violations, and the floorplan
+       check holds it.
+     - ``make floorplan-final`` on the final database of the closing run,
+       with the derivation in the specification (Floorplan)
+   * - DR-11
+     - Every detailed route peaked at 38 to 39 GB whatever its thread
+       count, so two side by side need about 78 GB of the machine's 47 GB.
+       Both revisions in series take 5.3 to 5.9 hours before any ECO
+       route, and an ECO that resizes cells needs another 20 to 50
+       minutes.
+     - High
+     - Make runs one detailed route at a time. The routed ECO swaps Vt
+       where it can, slew is prevented before routing by a transition
+       margin, and the first pass's violations are located and cut. The
+       rebuild budget comes from measured stage times.
+     - Wall time and peak memory of each stage in the runs table, and the
+       wall time of a clean-checkout ``make signoff``
+   * - DR-12
+     - The final revision's frozen start was the base's database after
+       pin placement from the same make run, so an edit to the pin pitch
+       or the M9 strap offset after ``base-1.0`` would move both builds
+       together unnoticed. The frozen figures also leave out the supply
+       terminals, so nothing compares the 28 M9 shapes of each supply.
+     - High
+     - The start database is built from the base revision's sign-off
+       commit in a work tree of its own, and a project script compares
+       the M9 supply pins of both revisions.
+     - The final revision's sign-off run with that start, and the supply
+       pin comparison failing once on a moved strap
+   * - DR-13
+     - Routing took about 27 ps of hold at FF on route-leaves (+20.0 ps at
+       global route, -7.1 ps extracted), and the routed hold step, which
+       only slows cells in place, recovered 6.5 ps on route-blockcarry.
+       A 10 ps repair margin would leave the routed design near -17 ps.
+     - High
+     - The margin covers the hold that routing takes away and is lowered
+       only as far as a routed run with the balanced tree shows a smaller
+       loss. Hold cells count in the area budgets.
+     - Hold at global route and after extraction, and the hold cell count
+       and area, in the runs table for each routed run
+   * - DR-14
+     - 52% of the 31,894 um2 free core is 16,585 um2. With the base at
+       48% (15,309 um2), 8% more logic leaves 51 um2 of room, while the
+       rectangular end edges need two more 25 x 24-bit products per line
+       (a third multiplier of about 250 um2) and general edge
+       coefficients in the walker and coarse stage.
+     - High
+     - The final revision's patch is synthesised as a trial early, and the
+       base's area is held to 52% of the free core less the final's
+       measured addition.
+     - Trial synthesis of the final revision in the runs table, and
+       utilization of both revisions from ``make floorplan-final``
+   * - DR-15
+     - The routed base closed hold at +4.2 ps at FF. Flat timing at the
+       chip level has read hold inside a block 4 to 6 ps worse than the
+       block alone, so flat chip timing would read -0.2 to -1.8 ps inside
+       this block, which the FF timing model hides.
+     - Medium
+     - The routed hold step aims at +5 ps at FF, and the integration notes
+       state the margin.
+     - Hold at FF in the sign-off runs of both revisions, and the
+       integration notes (Timing views)
