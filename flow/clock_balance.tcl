@@ -6,17 +6,17 @@
 # the clock's ungated registers. A late branch takes its clock through a
 # new buffer from a net further up its own path, and an early one gets
 # buffers in front. A gate moves with its whole group, in three passes.
-# No branch is moved above the clock gate it sits under.
+# No branch is moved above the clock gate it sits under. ORFS sources this
+# file inside a procedure, so the settings the procedures share are global.
 
-set balance_block [ord::get_db_block]
-set balance_dbu [$balance_block getDbUnitsPerMicron]
-set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_tolerance 8.0
-set balance_step 18.0
-set balance_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set balance_tap 25.0
-set balance_index 0
-set balance_loads {}
+set ::balance_block [ord::get_db_block]
+set ::balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::balance_tolerance 8.0
+set ::balance_step 18.0
+set ::balance_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::balance_tap 25.0
+set ::balance_index 0
+set ::balance_loads {}
 
 proc balance_driver {net} {
   foreach iterm [$net getITerms] {
@@ -257,7 +257,7 @@ set removed 1
 set dead 0
 while {$removed} {
   set removed 0
-  foreach inst [$balance_block getInsts] {
+  foreach inst [$::balance_block getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} {
       continue
     }
