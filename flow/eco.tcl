@@ -4,7 +4,8 @@
 # session of its own), and the setup-failing paths
 # then take faster Vt flavours of their cells. An ASAP7 cell has the same
 # footprint and pins in all three flavours, so the routing stays as it is and
-# only the cell masters change. Hold and the SLVT share are reported after
+# only the cell masters change. Drivers of nets over 300 ps of slew move to
+# SLVT first (flow/eco_slew.tcl). Hold and the SLVT share are reported after
 # the swap; the final stage extracts and reports the result again.
 #
 # Reads 5_3_fillcell.odb and 5_4_eco_in.spef, writes 5_4_eco.odb, 5_4_eco.sdc and the report
@@ -120,6 +121,8 @@ proc path_cells {paths} {
   }
   return $cells
 }
+
+source $::env(BLOCK_ROOT)/flow/eco_slew.tcl
 
 for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
