@@ -435,12 +435,29 @@ Clock tree
 
 The ``clk`` tree starts at the west-edge pin and is built of BUFx12
 buffers on M5 wires. The per-stage and per-bin clock gates hang on their
-own branch from the root, and the tree builder balances the registers
-behind them against the ungated ones, which start behind a short chain of
-delay buffers. At SS the registers were clocked between 476 and 609 ps
-after the pin edge, 535 ps on average, in the trial outline (cts-base), and
-between 490 and 697 ps, 567 ps on average, in the frozen one (cts-frozen). ``reg_clk`` has its own tree of
-about 140 ps.
+own branches. The tree builder balances those branches on its own delay
+model, and they came out up to 155 ps apart at SS (route-leaves, measured
+with placement parasitics). Most of the scan hold cells came from that
+spread, because a chain that crosses from an early branch to a late one
+needs a delay cell on the scan input.
+
+After the tree, ``flow/clock_balance.tcl`` measures each gate's registers
+with the timer at SS and moves the gate toward the mean arrival of the
+ungated registers, which cannot move as a group. A late gate takes its
+clock through a new BUFx12 from a net further up its own path, placed
+beside a load of that net so that the net's other branches keep their
+timing. An early gate gets BUFx4 buffers in front of its clock pin, about
+18 ps each. Three passes bring every gate's mean within 8 ps of the target
+where its path allows it. No gate ever takes its clock from above another
+gate. Each scan chain is ordered by clock gate first and placement second,
+so that neighbours in a chain share a branch and most shift paths need no
+delay cell.
+
+The clock skew of ``clk`` at its flops (the spread of arrival times over
+all flops) must stay within 60 ps at SS. ``make clock-skew`` reports
+insertion delay and skew of both clocks at SS, TT and FF on the final
+database and fails a larger skew at SS. ``reg_clk`` has its own tree of
+about 130 ps.
 
 The SRAMs are not sinks of the tree builder. Each one takes its clock
 through a buffer beside its clock pin, from the net that feeds the clock
@@ -454,6 +471,20 @@ count from the mean arrival. Setup and hold are then repaired, hold at
 the fast corner with delay cells allowed. The flow leaves the scan enable
 free, so the shift paths from each flop to the next scan input are
 repaired as well.
+
+Hold is repaired with 20 ps of margin at FF. Routing took about 27 ps of
+hold at FF on route-leaves (+20.0 ps at global route, -7.1 ps extracted),
+and the routed hold step can only slow cells in place, which recovered
+6.5 ps on route-blockcarry. The margin is lowered only as far as a routed
+run shows a smaller loss. The routed hold step aims at +5 ps at FF rather
+than zero, because flat timing at the chip level has read hold inside a
+block 4 to 6 ps worse than the block alone.
+
+Slew and capacitance are repaired before routing with margins of 25% and
+20% below the library limits (320 ps at every corner), because routing
+pushed 80 data pins of route-leaves past 320 ps at SS. The routed ECO then
+moves the driver of any net still over 300 ps to SLVT, which keeps its
+footprint and its wires.
 
 Timing budgets
 --------------
