@@ -12,6 +12,9 @@ all: place
 # Flow stages (synth, floorplan, place, cts, route, final, gds, views)
 include flow/Makefile.inc
 
+# Final revision (rectangular lines) as a patch
+include eco/Makefile.inc
+
 # Test cases from the reference model
 cases:
 	python3 model/generate_cases.py tests/cases

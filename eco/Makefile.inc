@@ -1,0 +1,57 @@
+# Final revision: the rectangular-line change applied as a patch to a copy
+# under build/final, with its cases, bench and trial synthesis
+
+FINAL := build/final
+FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
+FINAL_SIGNOFF := signoff run signoff/line_coverage_final.toml
+
+.PHONY: final-src final-cases final-check-cases final-check-base-cases final-bench \
+  final-synth-trial base-synth-trial
+
+# Copy of rtl/, model/ and tb/ with every patch applied in name order
+$(FINAL)/.applied: $(FINAL_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv)
+	rm -rf $(FINAL)
+	mkdir -p $(FINAL)
+	cp -r rtl model tb $(FINAL)/
+	for patch in $(FINAL_PATCHES); do patch -p1 --quiet --forward -d $(FINAL) < $$patch || exit 1; done
+	touch $@
+
+final-src: $(FINAL)/.applied
+
+# Cases of the final revision, from the patched model
+final-cases: final-src
+	python3 $(FINAL)/model/generate_cases.py --final tests/cases/final
+
+final-check-cases: final-src
+	python3 $(FINAL)/model/generate_cases.py --final --check tests/cases/final
+	python3 $(FINAL)/model/generate_rsqrt_table.py --check $(FINAL)/rtl/setup_rsqrt_table.sv
+
+# The patched model must still give every base case as committed
+final-check-base-cases: final-src
+	python3 $(FINAL)/model/generate_cases.py --check tests/cases
+
+final-bench: final-src
+	$(FINAL_SIGNOFF) --only lock,design,bench --out build/signoff-final-bench
+
+# Trial synthesis with the flow's synthesis settings, each revision in a
+# work folder of its own
+# The package goes first, then the other files of the patched copy
+FINAL_RTL = $(abspath $(FINAL))/rtl/line_coverage_pkg.sv $$(ls $(abspath $(FINAL))/rtl/*.sv | grep -v /line_coverage_pkg.sv | xargs)
+TRIAL_CORES ?= 3
+
+define synth_trial
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(1)) \
+	  FLOW_RTL="$(2)" \
+	  NUM_CORES=$(TRIAL_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  clean_synth synth
+	grep -E "Number of cells|Chip area" $(1)/reports/asap7/line_coverage/base/synth_stat.txt
+endef
+
+final-synth-trial: final-src
+	TMPDIR=/tmp $(call synth_trial,build/synth_final,$(FINAL_RTL))
+
+base-synth-trial:
+	TMPDIR=/tmp $(call synth_trial,build/synth_base,$(FLOW_RTL))
