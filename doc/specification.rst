@@ -471,8 +471,163 @@ so the port flops sit next to their pins and their clock arrives within
 Final revision
 --------------
 
-The final revision adds rectangular lines, selected per line by bit 126 of
-the line record. Setup gains a reciprocal square root of the squared
-length (table seed and one Newton step) and two multiplies that form the
-perpendicular half-width offsets. It is applied as a patch to a copy of
-the base RTL and built in the same outline with the same pins.
+The final revision adds rectangular lines. Bit 126 of the line record
+(``rect``) selects the mode for each line, and setup takes it with the line
+as it takes the sample count, so lines of both kinds can be in flight
+together. A line with the bit clear gets exactly the base revision's edges
+and coverage. The change is a patch in ``eco/`` that make applies to a copy
+of the RTL, the model and the testbench under ``build/final``. The final
+revision is built from synthesis onwards in the same outline, with the
+same pins.
+
+Rectangular lines
+~~~~~~~~~~~~~~~~~
+
+A rectangular line covers the rectangle whose long sides run parallel to
+the segment at half the width on each side, and whose short sides pass
+through the endpoints, at right angles to the segment. Setup forms the
+half-width offset ``(ox, oy)``, the vector of length ``w/2`` at right angles
+to the segment, rounded to 1/256 pixel as described below. The long sides
+pass through ``(X0 - ox, Y0 - oy)`` and ``(X0 + ox, Y0 + oy)``. With the
+segment terms of `Setup`_ and ``T = dx*oy - dy*ox``, the edges are:
+
+========  ===========  ==========  ====================================
+Edge      A            B           C
+========  ===========  ==========  ====================================
+E1        ``-2*dy``    ``2*dx``    ``2*(dy*X0 - dx*Y0) + 2*T``
+E2        ``2*dy``     ``-2*dx``   ``-2*(dy*X0 - dx*Y0) + 2*T``
+E3        ``dx``       ``dy``      ``-(dx*X0 + dy*Y0)``
+E4        ``-dx``      ``-dy``     ``dx*X1 + dy*Y1``
+========  ===========  ==========  ====================================
+
+``ox`` has the sign of ``-dy`` and ``oy`` that of ``dx``, so
+``T = |dx|*|oy| + |dy|*|ox|`` is never negative. The long sides are
+therefore E1 and E2 of the base revision with ``2*T`` in place of
+``w*m``. The end edges take the same reduced constant and tie rule as the
+others: E3 is assigned to the quad when ``dx > 0``, or ``dx = 0`` and
+``dy > 0``, and E4 when ``dx < 0``, or ``dx = 0`` and ``dy < 0``. Their
+``A`` and ``B`` fit in 25 bits and their ``C`` in 52 bits, so the
+saturation of ``C'`` to 38 bits holds for them as it does for the long
+sides.
+
+For example, the line from (10.5, 20.5) to (30.5, 20.5) of width 2 covers
+the pixel centres with x from 10.5 to 30.5 and y from 19.5 to 21.5. Its
+offset is (0, 256), both end edges pass through pixel centres, and the
+tie rule keeps the centres on the left and top edges and drops those on
+the right and bottom ones. A base-revision line with the same record
+covers the same pixels here, because an axis-aligned line widened along
+its minor axis is already a rectangle.
+
+The walker, the coarse stage and the fine stage take all four edges in
+general form, with 26-bit ``A`` and ``B``, in both revisions, so the end
+edges need no change there. Only setup changes. The setup store record
+keeps its 377 bits (four edges, sample count, tag and empty flag) and
+still fits the 512-bit slot, because the mode bit is not needed after
+setup.
+
+Offsets
+~~~~~~~
+
+The offsets are ``w/2 * (-dy, dx) / |d|`` with ``|d|`` the segment's
+length. Setup forms ``1/|d|`` from ``S = dx^2 + dy^2`` with a table seed
+and one Newton step. All of it is integer arithmetic, which the reference
+model defines and the RTL matches bit for bit:
+
+================  ==============================================================
+Step              Value
+================  ==============================================================
+Length            ``S = dx^2 + dy^2``, below 2^49. ``q = floor(p/2)`` for the
+                  top set bit ``p`` of ``S``, and ``N = S * 4^(24 - q)``, which
+                  lies in [2^48, 2^50). ``m = N/2^48`` lies in [1, 4), and
+                  ``1/|d| = 2^-q / sqrt(m)``
+Seed              ``Y0 = round(2^13 / (sqrt(i/64) + sqrt((i + 1)/64)))`` for
+                  ``i = floor(N/2^42)``, 64 to 255. The table has 192 entries
+                  of 12 bits, in units of 2^-12
+Newton step       ``M = floor(N/2^24)``, ``e = floor((2^48 - M*Y0^2) / 2^24)``
+                  (20 bits signed) and ``Y1 = floor(Y0 * (2^25 + e) / 2^17)``,
+                  which is ``y1 = y0*(1 + e/2)`` in units of 2^-20
+Scale             ``k = floor(w * Y1 / 2^8)``, 28 bits
+Offsets           ``|oy| = floor((|dx| * 2^(24 - q) * k + 2^36) / 2^37)`` and
+                  ``|ox|`` likewise from ``|dy|``, each at most 2^15
+================  ==============================================================
+
+Each seed is 2^12 over the mean of ``sqrt(m)`` at the ends of its interval,
+so its relative error is the same at both ends, within 2^-8. One Newton
+step squares that error and always lands below the true value, so ``y1``
+lies between 2.3*10^-5 (2^-15.4) below ``1/sqrt(m)`` and ``1/sqrt(m)``. At
+the widest line (``w/2`` near 128 pixels) that is 0.75/256 pixel, and the
+rounding to nearest adds 0.5/256 pixel, so each offset is within 1.25/256
+pixel of its exact value. The truncations of ``M`` and ``k`` add less than
+2^-12 of a unit. Over 200,000 random segments and widths the distance of
+the long sides from the segment was within 1.07/256 pixel of ``w/2``.
+
+The tile, block and sample tests stay conservative with that error. The
+rounded offsets define the rectangle, and setup forms its edges from them
+as exact integers. The tests then evaluate those edges and nothing else,
+and the reject-corner test of `Conservative tests`_ holds for any ``A`` and
+``B``. The error of the reciprocal square root therefore moves the long
+sides by about 1/256 pixel at most, but no test disagrees with the sample
+tests of the same edges. The case generator checks every line of the
+``rect_lines`` run against a test of all 256 4x4 blocks of the window with
+no block rejected.
+
+Special cases
+~~~~~~~~~~~~~
+
+A rectangular line of zero length (``dx = dy = 0``) covers nothing, at
+every width, as in the base revision. Setup marks its record empty.
+
+When both offsets round to zero (width 0 or 1/256 pixel, or a width below
+about 1/256 pixel in each component), ``T`` is 0 and E2 is exactly
+``-E1``. A sample passes both only where ``E1 = 0``, and the tie rule
+assigns that edge to just one of E1 and E2, so the line covers nothing.
+When only one offset rounds to zero, as for a line within a few hundredths
+of a degree of an axis, the long sides still run parallel to the segment,
+at the distance that the other offset gives.
+
+Setup pipeline
+~~~~~~~~~~~~~~
+
+The offsets take five lead stages of two cycles between the holding
+register and stage 1 (``line_offsets``), and the base revision's four
+stages follow. Every line takes this path, so a line spends about 20
+cycles in setup, and setup still takes one line every two cycles. Each
+large product has one cycle for its partial products and one for its
+carry chain, and no cycle holds more than one multiplier's partial
+products or one carry chain of 54 bits. Three multipliers serve a
+different line in each cycle of a pair.
+
+=========  ==========================================  ==========================================
+Stage      First cycle                                 Second cycle
+=========  ==========================================  ==========================================
+Holding                                                ``|dx|``, ``|dy|``
+Lead 1     ``dx^2`` and ``dy^2``, partial products     ``S``, carry chain
+Lead 2     Normalisation of ``S`` to ``N`` and ``q``   Seed table
+Lead 3     ``Y0^2``                                    ``M * Y0^2``, partial products
+Lead 4     ``e``, carry chain                          ``Y1``
+Lead 5     ``k``                                       ``|dx| * 2^(24 - q) * k``, partial products
+Stage 1    ``|oy|``, and the ``|dy|`` product          ``|ox|``
+Stage 2    Multiply-accumulate products                Multiply-accumulate products
+Stage 3    Sums of the products                        Edge constants
+Stage 4    Record, with the mode bit picking edges     Record handed on
+=========  ==========================================  ==========================================
+
+The multiply-accumulate unit for ``dx*X0 + dy*Y0`` shares the cross
+product's Booth digits. The one for ``2*T - 1`` runs on the width term's
+schedule and takes its place in a rectangular line. ``S`` travels with the
+line to stage 4, where ``E4``'s constant is formed as
+``dx*X0 + dy*Y0 + S``.
+
+Verification
+~~~~~~~~~~~~
+
+The final revision's testbench runs are the base revision's cases, except
+its workload, and two of its own in ``tests/cases/final``. Its workload
+begins with the base workload's program and adds a setup-bound phase of
+both kinds of line taken in turn, and fine-bound phases of rectangular
+lines at 1x, 2x and 4x. ``rect_lines`` covers every octant, 0, 45 and 90
+degrees and their mirrors, lengths from 0.4 pixel to the whole 16.8
+range, the window's edges and corners, zero length, widths whose offsets
+round to zero, short lines at tile and block corners, a full bin that
+holds setup with rectangular lines in every stage, and random lines of
+both kinds at every sample count under a stalling reader.
