@@ -546,20 +546,24 @@ Seed              ``Y0 = round(2^13 / (sqrt(i/64) + sqrt((i + 1)/64)))`` for
 Newton step       ``M = floor(N/2^24)``, ``e = floor((2^48 - M*Y0^2) / 2^24)``
                   (20 bits signed) and ``Y1 = floor(Y0 * (2^25 + e) / 2^17)``,
                   which is ``y1 = y0*(1 + e/2)`` in units of 2^-20
-Scale             ``k = floor(w * Y1 / 2^8)``, 28 bits
-Offsets           ``|oy| = floor((|dx| * 2^(24 - q) * k + 2^36) / 2^37)`` and
-                  ``|ox|`` likewise from ``|dy|``, each at most 2^15
+Scale             ``k = floor(w * Y1 / 2^17)``, 19 bits
+Offsets           ``|oy| = floor((a * k + 2^21) / 2^22)`` with
+                  ``a = floor(|dx| * 2^(24 - q) / 2^6)``, the top 19 bits of
+                  ``|dx|`` normalised, and ``|ox|`` likewise from ``|dy|``, each
+                  at most 2^15
 ================  ==============================================================
 
 Each seed is 2^12 over the mean of ``sqrt(m)`` at the ends of its interval,
 so its relative error is the same at both ends, within 2^-8. One Newton
 step squares that error and always lands below the true value, so ``y1``
 lies between 2.3*10^-5 (2^-15.4) below ``1/sqrt(m)`` and ``1/sqrt(m)``. At
-the widest line (``w/2`` near 128 pixels) that is 0.75/256 pixel, and the
-rounding to nearest adds 0.5/256 pixel, so each offset is within 1.25/256
-pixel of its exact value. The truncations of ``M`` and ``k`` add less than
-2^-12 of a unit. Over 200,000 random segments and widths the distance of
-the long sides from the segment was within 1.07/256 pixel of ``w/2``.
+the widest line (``w/2`` near 128 pixels) that is 0.75/256 pixel. The
+truncations to 19 bits of ``k`` and of the normalised component take less
+than 0.25/256 pixel, and the rounding to nearest adds 0.5/256 pixel, so
+each offset is within 1.5/256 pixel of its exact value. Over 200,000
+random segments and widths the offsets were within 1.10/256 pixel, and the
+distance of the long sides from the segment within 1.07/256 pixel of
+``w/2``.
 
 The tile, block and sample tests stay conservative with that error. The
 rounded offsets define the rectangle, and setup forms its edges from them
@@ -594,8 +598,9 @@ stages follow. Every line takes this path, so a line spends about 20
 cycles in setup, and setup still takes one line every two cycles. Each
 large product has one cycle for its partial products and one for its
 carry chain, and no cycle holds more than one multiplier's partial
-products or one carry chain of 54 bits. Three multipliers serve a
-different line in each cycle of a pair.
+products or one carry chain of 50 bits. Three multipliers serve a
+different line in each cycle of a pair: ``dx^2`` and ``M * Y0^2``, the
+Newton step and ``k``, and the two offsets.
 
 =========  ==========================================  ==========================================
 Stage      First cycle                                 Second cycle
@@ -613,10 +618,11 @@ Stage 4    Record, with the mode bit picking edges     Record handed on
 =========  ==========================================  ==========================================
 
 The multiply-accumulate unit for ``dx*X0 + dy*Y0`` shares the cross
-product's Booth digits. The one for ``2*T - 1`` runs on the width term's
-schedule and takes its place in a rectangular line. ``S`` travels with the
-line to stage 4, where ``E4``'s constant is formed as
-``dx*X0 + dy*Y0 + S``.
+product's Booth digits. The width term's unit forms ``w*m - 1`` as one
+product of the whole 16-bit width for a base-revision line, and
+``2*T - 1`` as two products for a rectangular line, so the two kinds share
+it. ``S`` travels with the line to stage 4, where E4's constant is formed
+as ``dx*X0 + dy*Y0 + S``.
 
 Verification
 ~~~~~~~~~~~~

@@ -55,3 +55,20 @@ final-synth-trial: final-src
 
 base-synth-trial:
 	TMPDIR=/tmp $(call synth_trial,build/synth_base,$(FLOW_RTL))
+
+# Setup timing of a trial netlist at SS on ideal clocks
+define synth_timing
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(1)) \
+	  NUM_CORES=$(TRIAL_CORES) \
+	  CHECK_ODB=$(abspath $(1))/results/asap7/line_coverage/base/1_synth.odb \
+	  run RUN_SCRIPT=$(abspath eco/synth_timing.tcl) RUN_LOG_NAME_STEM=synth_timing
+endef
+
+.PHONY: final-synth-timing base-synth-timing
+final-synth-timing:
+	$(call synth_timing,build/synth_final)
+
+base-synth-timing:
+	$(call synth_timing,build/synth_base)
