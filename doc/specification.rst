@@ -542,7 +542,7 @@ Length            ``S = dx^2 + dy^2``, below 2^49. ``q = floor(p/2)`` for the
                   ``1/|d| = 2^-q / sqrt(m)``
 Seed              ``Y0 = round(2^13 / (sqrt(i/64) + sqrt((i + 1)/64)))`` for
                   ``i = floor(N/2^42)``, 64 to 255. The table has 192 entries
-                  of 12 bits, in units of 2^-12
+                  of 12 bits, in units of 2^-12, and holds ``Y0^2`` beside each
 Newton step       ``M = floor(N/2^24)``, ``e = floor((2^48 - M*Y0^2) / 2^24)``
                   (20 bits signed) and ``Y1 = floor(Y0 * (2^25 + e) / 2^17)``,
                   which is ``y1 = y0*(1 + e/2)`` in units of 2^-20
@@ -571,9 +571,9 @@ as exact integers. The tests then evaluate those edges and nothing else,
 and the reject-corner test of `Conservative tests`_ holds for any ``A`` and
 ``B``. The error of the reciprocal square root therefore moves the long
 sides by about 1/256 pixel at most, but no test disagrees with the sample
-tests of the same edges. The case generator checks every line of the
-``rect_lines`` run against a test of all 256 4x4 blocks of the window with
-no block rejected.
+tests of the same edges. The case generator checks each shaped line of
+the ``rect_lines`` run (all but its stall and random sections) against a
+test of all 256 4x4 blocks of the window with no block rejected.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -592,26 +592,31 @@ at the distance that the other offset gives.
 Setup pipeline
 ~~~~~~~~~~~~~~
 
-The offsets take five lead stages of two cycles between the holding
+The offsets take six lead stages of two cycles between the holding
 register and stage 1 (``line_offsets``), and the base revision's four
-stages follow. Every line takes this path, so a line spends about 20
-cycles in setup, and setup still takes one line every two cycles. Each
-large product has one cycle for its partial products and one for its
-carry chain, and no cycle holds more than one multiplier's partial
-products or one carry chain of 50 bits. Three multipliers serve a
-different line in each cycle of a pair: ``dx^2`` and ``M * Y0^2``, the
-Newton step and ``k``, and the two offsets.
+stages follow. Every line takes this path, so a line spends about 22
+cycles in setup, and setup still takes one line every two cycles. As in
+the base revision's multipliers, Booth digits come from registers, and
+every product has one cycle for its partial products and one for its
+carry chain, so no cycle holds more than one multiplier's partial
+products or one carry chain of 50 bits. The seed table also holds the
+square of each seed (24 bits), which saves a multiplier and a stage.
+Three multipliers serve a different line in each cycle of a pair:
+``dx^2`` and ``M * Y0^2``, ``dy^2`` and the Newton step, and the two
+offsets. Lead 3 waits one cycle so that ``M * Y0^2`` falls in the cycle
+that ``dx^2`` leaves free.
 
 =========  ==========================================  ==========================================
 Stage      First cycle                                 Second cycle
 =========  ==========================================  ==========================================
-Holding                                                ``|dx|``, ``|dy|``
+Holding                                                ``|dx|``, ``|dy|`` and their digits
 Lead 1     ``dx^2`` and ``dy^2``, partial products     ``S``, carry chain
-Lead 2     Normalisation of ``S`` to ``N`` and ``q``   Seed table
-Lead 3     ``Y0^2``                                    ``M * Y0^2``, partial products
-Lead 4     ``e``, carry chain                          ``Y1``
-Lead 5     ``k``                                       ``|dx| * 2^(24 - q) * k``, partial products
-Stage 1    ``|oy|``, and the ``|dy|`` product          ``|ox|``
+Lead 2     Normalisation of ``S`` to ``N`` and ``q``   Seed table, digits of ``Y0`` and ``Y0^2``
+Lead 3                                                 ``M * Y0^2``, partial products
+Lead 4     ``e``, carry chain                          Newton step, partial products
+Lead 5     ``Y1``, carry chain, and digits of ``w``    ``w * Y1``, partial products
+Lead 6     ``k``, carry chain                          ``|dx|`` term of ``oy``, partial products
+Stage 1    ``|oy|`` rounded, ``|dy|`` term             ``|ox|`` rounded
 Stage 2    Multiply-accumulate products                Multiply-accumulate products
 Stage 3    Sums of the products                        Edge constants
 Stage 4    Record, with the mode bit picking edges     Record handed on

@@ -1,5 +1,6 @@
 # Worst setup paths of a synthesised netlist in func at SS, on ideal clocks with no wires
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 read_sdc $::env(BLOCK_ROOT)/constraints/func.sdc
