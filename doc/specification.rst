@@ -640,5 +640,7 @@ lines at 1x, 2x and 4x. ``rect_lines`` covers every octant, 0, 45 and 90
 degrees and their mirrors, lengths from 0.4 pixel to the whole 16.8
 range, the window's edges and corners, zero length, widths whose offsets
 round to zero, short lines at tile and block corners, a full bin that
-holds setup with rectangular lines in every stage, and random lines of
-both kinds at every sample count under a stalling reader.
+holds setup with rectangular lines in every stage, lines of both kinds at
+every scale of length and width with the window at both ends of its
+range, and random lines of both kinds at every sample count under a
+stalling reader.
