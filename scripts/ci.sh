@@ -41,6 +41,13 @@ echo "=== function: signoff --only lock,design,bench,coverage,mutants (in the ba
 verdict build/ci/function.signoff.log signoff run signoff/line_coverage.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci &
 function_job=$!
 
+# The final revision's cases and bench on its patched copy, one after the
+# other since each target lays the copy afresh, also in the background
+echo "=== final-function: make final-check-cases final-check-base-cases final-bench (in the background)"
+verdict build/ci/final-function.signoff.log \
+  bash -c 'make final-check-cases && make final-check-base-cases && make final-bench' &
+final_job=$!
+
 step cases make check-cases
 step floorplan-negative make check-floorplan-negative
 step place make ci-place NUM_CORES=8
@@ -53,6 +60,11 @@ wait "$function_job"
 status=$?
 grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail|^SIGNOFF" build/ci/function.signoff.log > build/ci/function.log
 record function $status
+
+wait "$final_job"
+status=$?
+grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail|^SIGNOFF" build/ci/final-function.signoff.log > build/ci/final-function.log
+record final-function $status
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -93,7 +93,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make gds` | The flow on to the clock tree, routing, the timing ECO (`make eco`: a faster Vt on setup paths, `flow/eco.tcl`, then a slower Vt on hold paths, `flow/eco_hold.tcl`, both on the routed database with no routing change), the final database and GDS |
 | `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts and the four-state check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make layout-scripts` | Scan shift simulation, clock skew and port registers, SLVT share on the final database (`-negative` runs each on a planted fault) |
-| `make ci` | Case check, bench with its coverage and mutants, flow through placement with its checks, `signoff --early`, four-state check |
+| `make ci` | Case check, bench with its coverage and mutants, the final revision's cases and bench, flow through placement with its checks, `signoff --early`, four-state check |
 
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
 (synthesis and placement of the whole design, and beside them the bench,
