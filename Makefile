@@ -9,8 +9,11 @@ SIGNOFF := signoff run signoff/line_coverage.toml
 
 all: place
 
-# Flow stages (synth, floorplan, place, cts, route, final, gds, views)
+# Flow stages (synth, floorplan, place, cts, route, final, gds)
 include flow/Makefile.inc
+
+# Hand-off views
+include flow/views.mk
 
 # Test cases from the reference model
 cases:
