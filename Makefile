@@ -12,7 +12,7 @@ all: place
 # Flow stages (synth, floorplan, place, cts, route, final, gds)
 include flow/Makefile.inc
 
-# Hand-off views
+# Hand-off views and their check
 include flow/views.mk
 
 # Test cases from the reference model
@@ -37,7 +37,8 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off of the base revision from a clean checkout
-# The flow runs to GDS, then signoff and the project's own scripts. Every
+# The flow runs to GDS, then signoff, the project's own scripts and the
+# hand-off views with their check. Every
 # one of them runs however the others end, and the target fails if any did.
 # The run's main figures are compared with runs/signoff.csv; RECORD=--record
 # writes them there instead, for a run that is to become the record.
@@ -47,6 +48,7 @@ signoff: gds images
 	$(SIGNOFF) -j 8 $(RECORD) --out build/signoff/line_coverage || status=1; \
 	$(MAKE) --no-print-directory -k layout-scripts || status=1; \
 	scripts/four_state.sh $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	$(MAKE) --no-print-directory views views-check || status=1; \
 	exit $$status
 
 # Layout scripts
