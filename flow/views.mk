@@ -1,6 +1,6 @@
 # Hand-off views of a routed database, included by the top Makefile
 # Another revision passes its own database and folder, such as
-# make views VIEWS_DB=build/final/6_final.odb VIEWS_DIR=build/final/views
+# make views VIEWS_DB=FINAL/6_final.odb VIEWS_DIR=build/views_final
 
 VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)

@@ -91,7 +91,9 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
 | `make gds` | The flow on to the clock tree, routing, the timing ECO (`make eco`: a faster Vt on setup paths, `flow/eco.tcl`, then a slower Vt on hold paths, `flow/eco_hold.tcl`, both on the routed database with no routing change), the final database and GDS |
-| `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts and the four-state check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
+| `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
+| `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract, netlist, SPEF, timing models at SS, TT and FF, plain SDC for `func` and `shift` (`VIEWS_DB` and `VIEWS_DIR` select another database and folder) |
+| `make views-check` | The views read back against the database and in OpenSTA (`views-check-negative` runs it on planted faults) |
 | `make layout-scripts` | Scan shift simulation, clock skew and port registers, SLVT share on the final database (`-negative` runs each on a planted fault) |
 | `make ci` | Case check, bench with its coverage and mutants, flow through placement with its checks, `signoff --early`, four-state check |
 
