@@ -27,9 +27,6 @@ foreach clock {clk reg_clk} {
     puts [format "VIEWS mean arrival %s %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
   }
 }
-foreach chosen [array names ::clock_arrival::chosen] {
-  puts "VIEWS reference pin $chosen"
-}
 
 set written $::env(VIEWS_OUT)/logs/$mode.written.sdc
 write_sdc -no_timestamp -digits 4 $written
