@@ -94,7 +94,9 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract, netlist, SPEF, timing models at SS, TT and FF, plain SDC for `func` and `shift` (`VIEWS_DB` and `VIEWS_DIR` select another database and folder) |
 | `make views-check` | The views read back against the database and in OpenSTA (`views-check-negative` runs it on planted faults) |
-| `make layout-scripts` | Scan shift simulation, clock skew and port registers, SLVT share on the final database (`-negative` runs each on a planted fault) |
+| `make layout-scripts` | Scan shift simulation, clock skew (insertion and skew of each clock at SS, TT and FF, and the port registers), SLVT share, the floorplan check and the hold cell count on the final database (`layout-scripts-negative` runs the first three on planted faults) |
+| `make hold-cells` | Hold cells of a database (`HOLD_DB`), their area and the kind of pin each chain ends on |
+| `make final-bench` | The final revision's bench on a patched copy of the RTL under `build/final` (`final-check-cases`, `final-check-base-cases`, `final-synth-trial` and `base-synth-trial` beside it) |
 | `make ci` | Case check, bench with its coverage and mutants, the final revision's cases and bench, flow through placement with its checks, `signoff --early`, four-state check |
 
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
