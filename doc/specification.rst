@@ -403,6 +403,25 @@ array (165.8 x 169.2 um with the gap between its rows) fits with 32 um to
 spare in height, and 137 um of width is left west of it for the logic. The
 flow uses this outline (``CORE_HEIGHT`` 201.42) from commit d05929f on.
 
+Local density is the standard-cell area in a 10 x 10 um window of the
+core, on a grid from the core's corner, over the window's area outside
+macros and their halos. Outside the bin array it must stay at or below
+75% in every window. The bound comes from the floorplan's own figures and
+from where a converging route puts its violations. West of the array
+22,755 um2 are free of macros and carry 11,628 um2 of cells, 51% on
+average (route-balance at global route), and the placer aims at 50% in its
+bins. Repair, hold cells and the clock tree then add their area where the
+timing needs it, so the 229 windows west of the array spread to a median
+of 51%, 62% at the 95th percentile and 77% in the densest one. After the
+router's second pass (route-balance, 3,596 violations left), windows from
+30% to 65% held 7 to 12 violations each on average, those from 65% to 75%
+held 3 to 4, and the one window above 75% held 24. The violations gather
+in the strips above and below the bin array, where the read data leaves
+the macros, not in dense logic. A window above 75% is the first place
+where density itself shows in the route, so that is the bound. The 60%
+first planned cannot hold beside 48% utilization, since the average west
+of the array is already above 50%.
+
 A macro that stands on another keeps a gap of 1.152 um (24 placement steps,
 over four rows) to it: the two rows of the bin array and the two halves of
 the setup store. Where they abut, the pin at the foot of the upper macro

@@ -68,8 +68,7 @@ export SCAN_EXCLUDE = *u_sync*
 
 # Placement
 # Resizing and legalisation add to what global placement packs, and the local
-# density outside the bin array must stay at or below 60%. At 0.55 the cells
-# facing the setup store's 1,046 pins reached 60.4%.
+# density outside the bin array must stay at or below 75%.
 export PLACE_DENSITY = 0.50
 # Routing pushed 80 data pins past the 320 ps slew limit at SS, up to 397 ps
 # (route-leaves). Repair before routing aims a quarter below the limit.

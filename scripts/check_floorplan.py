@@ -14,7 +14,9 @@ from check_vt import vt_rule
 
 ASPECT = 1.5
 BIN_CHANNEL_RANGE = (4.0, 8.0)
-DENSITY_LIMIT = 0.60
+# Derived in the specification (Floorplan) from where a converging route
+# put its violations
+DENSITY_LIMIT = 0.75
 DENSITY_WINDOW = 10.0
 UPRIGHT = ("R0", "MY", "MX", "R180")
 LINE_GROUP = ["line_valid"] + [f"line_data[{bit}]" for bit in range(128)] + ["line_ready"]

@@ -1,0 +1,156 @@
+# Routed ECO with new cells, after the Vt steps
+# Hold endpoints still under the target at FF get a delay cell in front of
+# their pin, and drivers still over the slew limit take a stronger size.
+# Both change footprints, so the changed nets are routed again
+# incrementally, the rest of the wiring stays. Reads 5_4_eco_hold.odb and
+# its extraction 5_4_eco_route_in.spef, writes 5_4_eco_route.odb.
+
+utl::set_metrics_stage "eco_route__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
+set_propagated_clock [all_clocks]
+source $::env(BLOCK_ROOT)/flow/final_rc.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_route_in.spef
+}
+
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
+proc route_line {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# In ps, the SDC's unit
+set hold_target 5.0
+set setup_guard 30.0
+set slew_limit 300.0
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc route_summary {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    route_line [format "%-12s %-4s setup WNS %8.1f ps   hold WNS %8.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+}
+route_summary "before route ECO"
+
+# Hold endpoints, read before any edit
+# A delay cell goes in only where setup keeps the guard, sized from the
+# hold that is missing.
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_target] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set missing [expr {$hold_target - [get_property $path slack]}]
+  set setup [get_property $pin slack_max]
+  lappend hold_pins [list $pin $missing $setup]
+}
+
+# Drivers over the slew limit at either corner
+set slew_cells {}
+foreach net [get_nets *] {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $slew_limit} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend slew_cells [list [get_cells -of_objects $driver] $worst]
+    }
+  }
+}
+
+global_route -start_incremental
+remove_fillers
+
+# Every cell now placed stays where it is; only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set touched {}
+set added 0
+foreach entry $hold_pins {
+  lassign $entry pin missing setup
+  if {$setup ne "" && $setup < $missing + $setup_guard} {
+    route_line [format "  hold %s needs %.1f ps, setup slack %.1f ps: kept" [get_full_name $pin] $missing $setup]
+    continue
+  }
+  set master [$db findMaster [expr {$missing > 12.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  set cell [odb::dbInst_create $block $master "hold_eco_$added"]
+  $cell setLocation [lindex $location 0] [lindex $location 1]
+  $cell setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block "hold_eco_net_$added"]
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $delayed
+  $iterm connect $delayed
+  lappend touched $net $delayed
+  incr added
+}
+route_line "hold         $added delay cells added"
+
+set resized 0
+foreach entry $slew_cells {
+  lassign $entry cell slew
+  set inst [sta::sta_to_db_inst $cell]
+  set name [[$inst getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(SL|L|R)$} $name -> size vt] || $size >= 12} {
+    route_line [format "  slew %s (%s, %.0f ps): kept" [get_full_name $cell] $name $slew]
+    continue
+  }
+  set target [expr {$size < 4 ? 4 : ($size < 8 ? 8 : 12)}]
+  set master [$db findMaster "BUFx${target}_ASAP7_75t_$vt"]
+  if {$master eq "NULL"} {
+    set master [$db findMaster "BUFx${target}_ASAP7_75t_L"]
+  }
+  $inst swapMaster $master
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  incr resized
+}
+route_line "slew         $resized buffers resized"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of every net whose pins changed or moved are routed again.
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 20 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_route.sdc
