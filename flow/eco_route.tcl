@@ -105,19 +105,33 @@ foreach entry $hold_pins {
 }
 route_line "hold         $added delay cells added"
 
+# The next stronger master of the same cell and Vt, skipping the flavours
+# that the flow bars (x1p and xp sizes)
+proc stronger_master {name} {
+  if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> base size suffix vt]} {
+    return ""
+  }
+  foreach larger {2 3 4 5 6 8 10 12 16} {
+    if {$larger <= $size} {
+      continue
+    }
+    set master [[ord::get_db] findMaster "${base}x${larger}${suffix}_ASAP7_75t_$vt"]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return ""
+}
+
 set resized 0
 foreach entry $slew_cells {
   lassign $entry cell slew
   set inst [sta::sta_to_db_inst $cell]
   set name [[$inst getMaster] getName]
-  if {![regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(SL|L|R)$} $name -> size vt] || $size >= 12} {
+  set master [stronger_master $name]
+  if {$master eq "" || [string match clk* [$inst getName]]} {
     route_line [format "  slew %s (%s, %.0f ps): kept" [get_full_name $cell] $name $slew]
     continue
-  }
-  set target [expr {$size < 4 ? 4 : ($size < 8 ? 8 : 12)}]
-  set master [$db findMaster "BUFx${target}_ASAP7_75t_$vt"]
-  if {$master eq "NULL"} {
-    set master [$db findMaster "BUFx${target}_ASAP7_75t_L"]
   }
   $inst swapMaster $master
   $inst setPlacementStatus PLACED
@@ -128,13 +142,19 @@ foreach entry $slew_cells {
   }
   incr resized
 }
-route_line "slew         $resized buffers resized"
+route_line "slew         $resized drivers resized"
 
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# A trial of the edits alone stops here.
+if {[info exists ::env(ECO_ROUTE_TRIAL)]} {
+  route_summary "edited, unrouted"
+  exit
+}
 
 # Wires of every net whose pins changed or moved are routed again.
 foreach net [lsort -unique $touched] {
