@@ -12,5 +12,5 @@ source $::env(BLOCK_ROOT)/flow/final_rc.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+write_spef $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_4_eco_in.spef"}]
 file delete $::env(DESIGN_NAME).totCap
