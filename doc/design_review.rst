@@ -197,7 +197,9 @@ reviewed against the budgets, the limits and the first full pass
        where a converging route puts its violations, and the floorplan
        check holds it.
      - ``make floorplan-final`` on the final database of the closing run,
-       with the derivation in the specification (Floorplan)
+       with the derivation in the specification (Floorplan). On
+       route-balance the bound is 75% and one window reads 76.9%, which
+       stays open
    * - DR-11
      - Every detailed route peaked at 38 to 39 GB whatever its thread
        count, so two side by side need about 78 GB of the machine's 47 GB.
@@ -210,7 +212,10 @@ reviewed against the budgets, the limits and the first full pass
        margin, and the first pass's violations are located and cut. The
        rebuild budget comes from measured stage times.
      - Wall time and peak memory of each stage in the runs table, and the
-       wall time of a clean-checkout ``make signoff``
+       wall time of a clean-checkout ``make signoff``. On route-balance:
+       3.6 hours to the routed database (global route 87 minutes,
+       detailed route 94 minutes at 37.9 GB), the ECO 8 minutes and the
+       sign-off run 28 minutes
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
@@ -233,7 +238,10 @@ reviewed against the budgets, the limits and the first full pass
        only as far as a routed run with the balanced tree shows a smaller
        loss. Hold cells count in the area budgets.
      - Hold at global route and after extraction, and the hold cell count
-       and area, in the runs table for each routed run
+       and area, in the runs table for each routed run. On route-balance,
+       with the gates balanced, routing took 8.6 ps at FF (+7.5 ps at
+       global route, -1.1 ps extracted) against 27 ps on route-leaves,
+       with 13,117 hold cells (1,198 um2) under the 20 ps margin
    * - DR-14
      - 52% of the 31,894 um2 free core is 16,585 um2. With the base at
        48% (15,309 um2), 8% more logic leaves 51 um2 of room, while the
@@ -245,7 +253,10 @@ reviewed against the budgets, the limits and the first full pass
        base's area is held to 52% of the free core less the final's
        measured addition.
      - Trial synthesis of the final revision in the runs table, and
-       utilization of both revisions from ``make floorplan-final``
+       utilization of both revisions from ``make floorplan-final``. The
+       specified arithmetic adds 27.2% of standard-cell area
+       (synth-final-trial), and the base revision reads 49.5%
+       (route-balance), so neither target is met yet
    * - DR-15
      - The routed base closed hold at +4.2 ps at FF. Flat timing at the
        chip level has read hold inside a block 4 to 6 ps worse than the
@@ -255,4 +266,5 @@ reviewed against the budgets, the limits and the first full pass
      - The routed hold step aims at +5 ps at FF, and the integration notes
        state the margin.
      - Hold at FF in the sign-off runs of both revisions, and the
-       integration notes (Timing views)
+       integration notes. On route-balance the routed hold step read
+       +5.0 ps at FF, and the sign-off run +3.4 ps

@@ -15,20 +15,20 @@ Views
 On the base revision's database of run route-leaves it took 13 minutes with
 two threads. ``make views-check`` reads the views back (see `Checks`_).
 
-=============  ==========================================  ===========================================================
-View           Files                                       Made by
-=============  ==========================================  ===========================================================
-Layout         ``line_coverage.gds``                       The flow's GDS, streamed with the platform's layer map
-Abstract       ``line_coverage.lef``                       ``write_abstract_lef`` with the pins as placed, the supplies
-                                                           on M9 and M1 to M9 blocked over the whole block
-Timing models  ``line_coverage_SS.lib``, ``_TT``, ``_FF``  ``write_timing_model`` in ``func``, one session a corner
-                                                           that loads only that corner's libraries and SPEF
-Netlist        ``line_coverage.v``                         ``write_verilog``, without supply pins, taps, fillers and
-                                                           decaps
-Parasitics     ``line_coverage_SS.spef``, ``_TT``, ``_FF``  OpenRCX with the platform's extraction rules
-Constraints    ``line_coverage_func.sdc``,                 The project's constraints read on the routed database and
-               ``line_coverage_shift.sdc``                 written back as plain SDC
-=============  ==========================================  ===========================================================
+=============  ===========================================  ===========================================================
+View           Files                                        Made by
+=============  ===========================================  ===========================================================
+Layout         ``line_coverage.gds``                        The flow's GDS, streamed with the platform's layer map
+Abstract       ``line_coverage.lef``                        ``write_abstract_lef`` with the pins as placed, the supplies
+                                                            on M9 and M1 to M9 blocked over the whole block
+Timing models  ``line_coverage_SS.lib``, ``_TT``, ``_FF``   ``write_timing_model`` in ``func``, one session a corner
+                                                            that loads only that corner's libraries and SPEF
+Netlist        ``line_coverage.v``                          ``write_verilog``, without supply pins, taps, fillers and
+                                                            decaps
+Parasitics     ``line_coverage_SS.spef``, ``_TT``, ``_FF``   OpenRCX with the platform's extraction rules
+Constraints    ``line_coverage_func.sdc``,                  The project's constraints read on the routed database and
+               ``line_coverage_shift.sdc``                  written back as plain SDC
+=============  ===========================================  ===========================================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction under each corner's name. It equals the SPEF that the flow

@@ -10,7 +10,7 @@ rectangular lines) on one outline and one pin placement.
 
 ![Routed base revision](doc/images/routed.png)
 
-The picture is the routed base revision of run route-leaves in the
+The picture is the routed base revision of run route-balance in the
 746-row outline, with its signal wires: the bin array at the east end under
 its M5 to M7 routes, the line FIFO at the north-west, the setup store at
 the south-west and the block list in the middle, with pins on the north and
@@ -20,45 +20,50 @@ shows the cells of grt-channel after global routing.
 ## Status
 
 The base revision's RTL is frozen at commit 093fab2. `make signoff` rebuilt
-it from a clean clone to GDS (route-leaves: the clock tree stage at commit
-3179a13, every later stage at 83e2cd5, whose changes touch no earlier
-stage's inputs) and ran the whole `signoff run` in `func` and `shift` at
-every corner and the project's scripts. The run ends `SIGNOFF FAIL`, and
-the design is not signed off.
+it from a clean clone to GDS (route-balance: synthesis to the clock tree
+and routing at commit b7fb1df, the ECO, final and sign-off stages at
+aab18a4, whose changes touch no earlier stage's inputs) and ran the whole
+`signoff run` in `func` and `shift` at every corner and the project's
+scripts. The run ends `SIGNOFF FAIL`, and the design is not signed off.
 
-Closed in that run: hold in both modes at every corner, placement timing,
-the scan output buffers, the DRC deck, routing, LVS, static drop, power,
-the gate-level and equivalence checks, the scan shift through all 16
-chains, the four-state check and the SLVT share.
+Closed in that run: setup at every corner (+0.6 ps at SS), hold in both
+modes at every corner (+3.4 ps at worst, short of the +5 ps aimed at), data slew at every pin, the port
+registers at every corner (-32.7 to +15.1 ps of the mean at SS, bound
+47.15 ps), the DRC deck, routing, LVS, static drop, power, the gate-level
+and equivalence checks, the scan shift through all 16 chains, the
+four-state check and the SLVT share. The `slack`, `electrical` and
+`clocks` groups of that run also list three rows of `signoff/pending` that
+no longer fail, which are now removed.
 
-Open, each in `signoff/pending` with its figure: setup at one endpoint
-(-3.5 ps at SS), one port register 2.9 ps outside its bound at SS, clock
-slew at 74 of 13,382 clock pins (187 ps against 60 ps), data slew at 80
-pins at SS, utilization 49.3% against 48%, local density 76.4% against
-60%, and the locked cell count that misstates the specification.
+Open, each in `signoff/pending` with its figure: clock slew at 93 of
+13,382 clock pins (189 ps at TT against 60 ps), the skew of `clk` (228 ps
+at SS against 60 ps), utilization 49.5% against 48%, local density 76.9%
+against 75% in one window, and the final revision's area, whose specified
+arithmetic adds 27% of standard cells against the 8% planned.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack -3.5 ps at SS (1 of 28,933 endpoints), met at TT and FF | route-leaves, `signoff` |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +0.6 ps at SS, met at TT and FF | route-balance, `signoff` |
 | Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps, TNS -0.05 ns (placed, ideal clock) | place-leaves |
-| Register clock | 5 ns | met | route-leaves, `signoff` |
-| Hold | met at FF with delay cells allowed | +4.2 ps at FF, met in `func` and `shift` at every corner; 12,673 hold cells | route-leaves, `signoff` |
-| Port registers | within 5% of the period of the mean arrival | 50.0 ps at SS for 1 of 272 registers (bound 47.15 ps); TT and FF met | route-leaves, `signoff` clocks |
-| Clock slew | 60 ps | 187 ps at TT, 74 of 13,382 clock pins over | route-leaves, `signoff` clocks |
-| Pin slew | 320 ps | 397 ps at SS, 80 pins over | route-leaves, `signoff` electrical |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 111,851 after routing | route-leaves |
+| Register clock | 5 ns | met | route-balance, `signoff` |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +3.4 ps at FF in `func`, the worst of both modes and every corner (the flow's ECO read +5.0 ps); 13,117 hold cells | route-balance, `signoff` |
+| Port registers | within 5% of the period of the mean arrival | -32.7 to +15.1 ps at SS, within 47.15 ps at every corner | route-balance, `signoff` clocks, `make clock-skew` |
+| Clock skew of `clk` | 60 ps at SS | 228.2 ps (457.9 to 686.1 ps) | route-balance, `make clock-skew` |
+| Clock slew | 60 ps | 189 ps at TT, 93 of 13,382 clock pins over | route-balance, `signoff` clocks |
+| Pin slew | 320 ps | met at every pin | route-balance, `signoff` electrical |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 112,570 after routing | route-balance |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | bench workload |
 | `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
 | `read_latency_cycles` | at most 4 | 4 | bench workload |
-| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-leaves |
-| Utilization | 48% base, 52% final | 49.3% (15,731 um2 over 31,894 um2) | route-leaves, `make floorplan-final` |
-| Local density outside the bin array | at most 60% | 76.4% at (101, 111) um | route-leaves, `make floorplan-final` |
-| SLVT share | at most 25% of cells | 9.3% | route-leaves, `make vt-share` |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-leaves, `make scan-shift` |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-leaves |
-| Static IR drop | 3% per rail | 0.78% on VDD, 1.62% on VSS | route-leaves, `signoff` ir |
-| Power | from the workload | 107.6 mW at TT | route-leaves, `signoff` power |
+| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-balance |
+| Utilization | 48% base, 52% final | 49.5% (15,780 um2 over 31,894 um2); final revision about 62% by its trial synthesis | route-balance, `make floorplan-final`; synth-final-trial |
+| Local density outside the bin array | at most 75% in any 10 um window | 76.9% at (101, 111) um | route-balance, `make floorplan-final` |
+| SLVT share | at most 25% of cells | 9.3% | route-balance, `make vt-share` |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-balance, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-balance |
+| Static IR drop | 3% per rail | 0.98% on VDD, 0.97% on VSS | route-balance, `signoff` ir |
+| Power | from the workload | 108.3 mW at TT | route-balance, `signoff` power |
 
 ## Layout of the repository
 
