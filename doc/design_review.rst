@@ -214,8 +214,9 @@ reviewed against the budgets, the limits and the first full pass
      - Wall time and peak memory of each stage in the runs table, and the
        wall time of a clean-checkout ``make signoff``. On route-balance:
        3.6 hours to the routed database (global route 87 minutes,
-       detailed route 94 minutes at 37.9 GB), the ECO 8 minutes and the
-       sign-off run 28 minutes
+       detailed route 94 minutes at 37.9 GB), the ECO 8 minutes, the
+       sign-off run 28 minutes, and the whole ``make signoff`` of the base
+       revision 273 minutes
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
