@@ -107,9 +107,9 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
 (synthesis and placement of the whole design, and beside them the bench,
-its coverage and its mutants), against an aim of 20 minutes. The last
-whole run, from a clean clone of commit ce6e2af, printed
-`ci: 8 passed, 0 failed` after 28 minutes.
+its coverage, its mutants and the final revision's bench), against an aim
+of 20 minutes. The last whole run, from a clean clone of commit c51fc51
+with an empty `HOME`, printed `ci: 9 passed, 0 failed` after 27 minutes.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
