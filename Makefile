@@ -138,8 +138,12 @@ hold-cells:
 
 # Floorplan rules, utilization and local density on the final database
 # (make check-floorplan-negative shows the same script failing)
+# The base revision's utilization target is 48% of the free core
+# (specification, Floorplan).
+UTILIZATION_TARGET ?= 48
 floorplan-final:
-	$(OPENROAD) -python -exit scripts/check_floorplan.py --db $(LAYOUT_DB) --config flow/config.mk
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --db $(LAYOUT_DB) --config flow/config.mk \
+	  --utilization $(UTILIZATION_TARGET)
 
 # SLVT share of the logic cells
 vt-share:
@@ -155,3 +159,31 @@ vt-share-negative:
 	  echo "vt share passed a database with every fourth cell in SLVT"; exit 1; fi
 	grep -E "^FAIL vt: [0-9.]+% SLVT" $(VT_NEGATIVE)/verdict.log
 	@echo "vt share rejects a database above 25% SLVT"
+
+# Supply pins of the two revisions: the M9 straps that are VDD and VSS must be
+# the same shapes in both final databases (the final revision's sign-off
+# freezes ports, pins and outline, not supply terminals)
+SUPPLY_BASE_DB ?= $(LAYOUT_DB)
+SUPPLY_FINAL_DB ?= $(FINAL_LAYOUT_DB)
+SUPPLY_NEGATIVE := $(LAYOUT_CHECKS)/supply_pins_negative
+
+.PHONY: supply-pins supply-pins-negative
+supply-pins:
+	@mkdir -p $(LAYOUT_CHECKS)
+	openroad -python -exit scripts/check_supply_pins.py --base $(SUPPLY_BASE_DB) --final $(SUPPLY_FINAL_DB) \
+	  > $(LAYOUT_CHECKS)/supply_pins.log 2>&1 || { grep -E "^(PASS|FAIL)|^  " $(LAYOUT_CHECKS)/supply_pins.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(LAYOUT_CHECKS)/supply_pins.log
+
+# One strap moved 1 um must fail; any database with the grid serves, such as
+# the placed one in CI (SUPPLY_NEGATIVE_DB)
+SUPPLY_NEGATIVE_DB ?= $(PLACED_ODB)
+supply-pins-negative:
+	@mkdir -p $(SUPPLY_NEGATIVE)
+	openroad -python -exit tests/cases/supply_pin_move.py $(SUPPLY_NEGATIVE_DB) $(SUPPLY_NEGATIVE)/moved.odb \
+	  > $(SUPPLY_NEGATIVE)/moved.log 2>&1
+	if openroad -python -exit scripts/check_supply_pins.py --base $(SUPPLY_NEGATIVE_DB) \
+	  --final $(SUPPLY_NEGATIVE)/moved.odb > $(SUPPLY_NEGATIVE)/verdict.log 2>&1; then \
+	  echo "supply pins passed a moved strap"; exit 1; fi
+	grep -E "^FAIL supply pins VDD: 28 M9 pins in the base, 28 in the final, 1 missing and 1 new" $(SUPPLY_NEGATIVE)/verdict.log
+	grep -E "^PASS supply pins VSS" $(SUPPLY_NEGATIVE)/verdict.log
+	@echo "supply pins rejects a database with one VDD strap moved"

@@ -72,3 +72,15 @@ final-synth-timing:
 
 base-synth-timing:
 	$(call synth_timing,build/synth_base)
+
+# Physical build of the final revision in the frozen outline: the same flow
+# and pin script on the patched RTL, in a work folder of its own. Only
+# placement and its floorplan check so far (a trial of its utilization).
+FINAL_FLOW := build/final-flow
+FINAL_FLOW_RTL = $(abspath $(FINAL))/rtl/line_coverage_pkg.sv \
+  $(filter-out %/line_coverage_pkg.sv,$(sort $(wildcard $(abspath $(FINAL))/rtl/*.sv)))
+FINAL_LAYOUT_DB := $(FINAL_FLOW)/results/asap7/line_coverage/base/6_final.odb
+
+.PHONY: final-place
+final-place: final-src
+	$(MAKE) --no-print-directory place check-floorplan FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"

@@ -227,7 +227,7 @@ def check_macros(block, dbu, die):
     return array
 
 
-def check_density_and_utilization(block, dbu, array):
+def check_density_and_utilization(block, dbu, array, utilization_limit=None):
     core = box_um(block.getCoreArea(), dbu)
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     keepouts = [halo_box(inst, dbu) for inst in macros]
@@ -244,8 +244,13 @@ def check_density_and_utilization(block, dbu, array):
 
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in cells)
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keepouts, core)
-    print(f"INFO utilization: {100 * cell_area / free:.1f}% ({cell_area:.0f} um2 of standard cells "
-          f"and taps over {free:.0f} um2 of core outside macros and halos)")
+    text = (f"{100 * cell_area / free:.1f}% ({cell_area:.0f} um2 of standard cells "
+            f"and taps over {free:.0f} um2 of core outside macros and halos)")
+    if utilization_limit is None:
+        print(f"INFO utilization: {text}")
+    else:
+        report(cell_area / free <= utilization_limit, "utilization",
+               f"{text}, limit {100 * utilization_limit:.0f}%")
     ok, message = vt_rule(block)
     report(ok, "vt", message)
 
@@ -403,6 +408,10 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
+    # The revision's utilization target in percent, judged on its final
+    # database (48 for the base revision, 52 for the final revision); left
+    # out, utilization is only printed, as during placement
+    parser.add_argument("--utilization", type=float, default=None)
     args = parser.parse_args(sys.argv[1:])
 
     settings = flow_settings(args.config)
@@ -412,7 +421,8 @@ def main():
     die = check_outline(block, dbu)
     check_pins(block, dbu, die)
     array = check_macros(block, dbu, die)
-    check_density_and_utilization(block, dbu, array)
+    check_density_and_utilization(block, dbu, array,
+                                  None if args.utilization is None else args.utilization / 100)
     check_layers(block, settings)
     check_scan(block, settings)
 

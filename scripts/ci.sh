@@ -52,6 +52,7 @@ step cases make check-cases
 step floorplan-negative make check-floorplan-negative
 step place make ci-place NUM_CORES=8
 step place-negative make check-place-negative NUM_CORES=8
+step supply-pins-negative make supply-pins-negative
 step early verdict build/ci/early.signoff.log signoff run signoff/line_coverage.toml --early build/flow/results/asap7/line_coverage/base/3_place.odb --out build/signoff-early
 step four-state scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v
 step four-state-negative bash -c '! scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v +no_reset'
