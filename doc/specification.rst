@@ -453,7 +453,7 @@ Clock tree
 ----------
 
 The ``clk`` tree starts at the west-edge pin and is built of BUFx12
-buffers on M5 wires. The per-stage and per-bin clock gates hang on their
+buffers, with clock wires estimated on M5 during the tree stage. The per-stage and per-bin clock gates hang on their
 own branches. The tree builder balances those branches on its own delay
 model, and they came out up to 155 ps apart at SS (route-leaves, measured
 with placement parasitics). Most of the scan hold cells came from that
@@ -471,6 +471,25 @@ where its path allows it. No gate ever takes its clock from above another
 gate. Each scan chain is ordered by clock gate first and placement second,
 so that neighbours in a chain share a branch and most shift paths need no
 delay cell.
+
+Placement estimates draw each clock net straight, but the global router
+takes many nets that cross the bin array round the ends of its macros on
+M2 and M4, where the macros block the lower layers. On route-balance the
+gate groups that the passes had brought within 503 to 594 ps came out of
+routing 468 to 630 ps apart. Against the extracted arrivals, the groups'
+offsets spread over 148 ps on placement estimates and over 54 ps on a
+global route of the same tree. So the tree stage then routes the block
+globally (``flow/clock_route_balance.tcl``) and runs the three passes again
+on those parasitics, rerouting the nets that each pass changes. The global
+route stage routes afresh.
+
+No leaf net crosses a macro. A leaf whose buffer and registers lie on
+opposite sides of a macro is split at the macro, each side with its own
+copy of the leaf buffer fed from the same net, so that no path gains a
+stage (``flow/clock_leaves.tcl``). A leaf that spans more than 60 um is
+split into groups of 36 um at most. On route-balance a 40 um leaf across
+a bin macro was routed round the macro's end, and its registers saw
+189 ps of slew at TT.
 
 The clock skew of ``clk`` at its flops (the spread of arrival times over
 all flops) must stay within 60 ps at SS. ``make clock-skew`` reports
@@ -491,13 +510,15 @@ the fast corner with delay cells allowed. The flow leaves the scan enable
 free, so the shift paths from each flop to the next scan input are
 repaired as well.
 
-Hold is repaired with 20 ps of margin at FF. Routing took about 27 ps of
+Hold is repaired with 14 ps of margin at FF: what routing takes away plus
+the 5 ps that the routed hold step aims at. Routing took about 27 ps of
 hold at FF on route-leaves (+20.0 ps at global route, -7.1 ps extracted),
-and the routed hold step can only slow cells in place, which recovered
-6.5 ps on route-blockcarry. The margin is lowered only as far as a routed
-run shows a smaller loss. The routed hold step aims at +5 ps at FF rather
-than zero, because flat timing at the chip level has read hold inside a
-block 4 to 6 ps worse than the block alone.
+and 8.6 ps on route-balance, with the gated branches balanced (+7.5 ps at
+global route, -1.1 ps extracted). The routed hold step can only slow cells
+in place, which recovered 6.5 ps on route-blockcarry and 6.1 ps on
+route-balance. The routed hold step aims at +5 ps at FF rather than zero,
+because flat timing at the chip level has read hold inside a block 4 to
+6 ps worse than the block alone.
 
 Slew and capacitance are repaired before routing with margins of 25% and
 20% below the library limits (320 ps at every corner), because routing

@@ -76,7 +76,7 @@ base-synth-timing:
 # Physical build of the final revision in the frozen outline: the same flow
 # and pin script on the patched RTL, in a work folder of its own. Only
 # placement and its floorplan check so far (a trial of its utilization).
-FINAL_FLOW := build/final-flow
+FINAL_FLOW := build/flow_final
 FINAL_FLOW_RTL = $(abspath $(FINAL))/rtl/line_coverage_pkg.sv \
   $(filter-out %/line_coverage_pkg.sv,$(sort $(wildcard $(abspath $(FINAL))/rtl/*.sv)))
 FINAL_LAYOUT_DB := $(FINAL_FLOW)/results/asap7/line_coverage/base/6_final.odb
@@ -84,3 +84,24 @@ FINAL_LAYOUT_DB := $(FINAL_FLOW)/results/asap7/line_coverage/base/6_final.odb
 .PHONY: final-place
 final-place: final-src
 	$(MAKE) --no-print-directory place check-floorplan FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
+
+# Start database of the final revision's frozen checks: the base revision's
+# floorplan, with its pins, built from the base revision's sign-off commit
+# in a work tree of its own, not from the current scripts. The commit is
+# tagged base-1.0 once the base revision is signed off; until then a run
+# names it (BASE_COMMIT=...).
+BASE_COMMIT ?= base-1.0
+FINAL_START := build/final_start
+
+.PHONY: final-start
+final-start: $(FINAL_START)/2_floorplan.odb
+
+$(FINAL_START)/2_floorplan.odb:
+	@mkdir -p $(FINAL_START)
+	rm -rf $(FINAL_START)/tree
+	git worktree prune
+	git worktree add --detach $(FINAL_START)/tree $(BASE_COMMIT)
+	$(MAKE) --no-print-directory -C $(FINAL_START)/tree floorplan
+	cp $(FINAL_START)/tree/build/flow/results/asap7/line_coverage/base/2_floorplan.odb $@
+	git -C $(FINAL_START)/tree rev-parse HEAD > $(FINAL_START)/commit.txt
+	git worktree remove --force $(FINAL_START)/tree

@@ -17,6 +17,18 @@ set ::balance_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::balance_tap 25.0
 set ::balance_index 0
 set ::balance_loads {}
+# Parasitics of the passes: placement estimates here, global routes in
+# flow/clock_route_balance.tcl, which sets this to grt and routes the
+# nets that a pass changes incrementally.
+set ::balance_mode placement
+
+proc balance_estimate {} {
+  if {$::balance_mode eq "grt"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 proc balance_driver {net} {
   foreach iterm [$net getITerms] {
@@ -218,60 +230,78 @@ proc balance_pass {clock target} {
       }
     }
   }
+  if {$::balance_mode eq "grt"} {
+    global_route -start_incremental
+  }
   foreach move $moves {
     balance_apply $move
   }
-  puts "clock_balance: $clock gate pass moved [llength $moves] of [dict size $groups] gates"
+  if {$::balance_mode eq "grt"} {
+    detailed_placement
+    global_route -end_incremental
+  }
+  puts "clock_balance: $clock gate pass ($::balance_mode) moved [llength $moves] of [dict size $groups] gates"
   return [llength $moves]
 }
 
-set_propagated_clock [all_clocks]
-foreach clock {clk reg_clk} {
-  estimate_parasitics -placement
-  # The ungated registers set the target where there are any, since their
-  # branches cannot move at the gate level.
-  set sinks [balance_sinks $clock]
-  set ungated {}
-  foreach sink $sinks {
-    if {[lindex $sink 1] eq "root"} {
-      lappend ungated [lindex $sink 0]
+# Three passes over each clock's gates toward its ungated registers' mean
+proc balance_clocks {} {
+  set_propagated_clock [all_clocks]
+  foreach clock {clk reg_clk} {
+    balance_estimate
+    # The ungated registers set the target where there are any, since their
+    # branches cannot move at the gate level.
+    set sinks [balance_sinks $clock]
+    set ungated {}
+    foreach sink $sinks {
+      if {[lindex $sink 1] eq "root"} {
+        lappend ungated [lindex $sink 0]
+      }
+    }
+    if {[llength $ungated]} {
+      set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+    } else {
+      set target [balance_median [lmap sink $sinks {lindex $sink 0}]]
+    }
+    balance_report $clock "before ($::balance_mode)"
+    puts [format "clock_balance: %s target %.1f ps" $clock $target]
+    for {set pass 0} {$pass < 3} {incr pass} {
+      balance_estimate
+      balance_pass $clock $target
+    }
+    balance_estimate
+    balance_report $clock "after ($::balance_mode)"
+  }
+
+  # Buffers left without loads by a move
+  if {$::balance_mode eq "grt"} {
+    global_route -start_incremental
+  }
+  set removed 1
+  set dead 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$::balance_block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set removed 1
+        incr dead
+      }
     }
   }
-  if {[llength $ungated]} {
-    set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
-  } else {
-    set target [balance_median [lmap sink $sinks {lindex $sink 0}]]
+  if {$::balance_mode eq "grt"} {
+    global_route -end_incremental
   }
-  balance_report $clock before
-  puts [format "clock_balance: %s target %.1f ps" $clock $target]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    balance_pass $clock $target
-  }
-  estimate_parasitics -placement
-  balance_report $clock after
+  puts "clock_balance: $dead clock buffers without loads removed"
 }
 
-# Buffers left without loads by a move
-set removed 1
-set dead 0
-while {$removed} {
-  set removed 0
-  foreach inst [$::balance_block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      set removed 1
-      incr dead
-    }
-  }
-}
-puts "clock_balance: $dead clock buffers without loads removed"
+balance_clocks

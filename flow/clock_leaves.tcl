@@ -11,6 +11,53 @@ set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaf_span 60.0
 set leaf_group_span 36.0
 
+# A leaf whose buffer and registers sit on opposite sides of a macro is split
+# at the macro too, however short: the router took such a 40 um leaf round
+# the end of an 84 um bin macro on M2 and M3, and its registers saw 189 ps of
+# slew at TT (route-balance, u_bins.gen_pair[6]). Macro boxes with a 1 um
+# halo, in dbu.
+set ::leaf_macros {}
+foreach inst [$leaf_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {$leaf_dbu * 1}]
+    lappend ::leaf_macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# The first macro that separates two of the points, as {axis cut}: axis 0
+# when two points beside its height lie west and east of it, 1 when two
+# points beside its width lie south and north of it; the cut is its centre
+# on that axis. Empty when none does.
+proc leaf_crossing {points} {
+  foreach box $::leaf_macros {
+    lassign $box x1 y1 x2 y2
+    set west 0
+    set east 0
+    set south 0
+    set north 0
+    foreach point $points {
+      lassign $point x y
+      if {$y >= $y1 && $y <= $y2} {
+        if {$x < $x1} { set west 1 }
+        if {$x > $x2} { set east 1 }
+      }
+      if {$x >= $x1 && $x <= $x2} {
+        if {$y < $y1} { set south 1 }
+        if {$y > $y2} { set north 1 }
+      }
+    }
+    if {$west && $east} {
+      return [list 0 [expr {($x1 + $x2) / 2}]]
+    }
+    if {$south && $north} {
+      return [list 1 [expr {($y1 + $y2) / 2}]]
+    }
+  }
+  return {}
+}
+
 proc leaf_xy {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -31,7 +78,21 @@ proc leaf_span_of {points} {
 
 # Bisect at the median of the longer side until each group is small enough
 proc leaf_groups {points limit} {
-  if {[llength $points] < 2 || [leaf_span_of $points] <= $limit} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  set crossing [leaf_crossing $points]
+  if {$crossing ne ""} {
+    # Split at the macro that lies between them
+    lassign $crossing index cut
+    set near {}
+    set far {}
+    foreach point $points {
+      if {[lindex $point $index] < $cut} { lappend near $point } else { lappend far $point }
+    }
+    return [concat [leaf_groups $near $limit] [leaf_groups $far $limit]]
+  }
+  if {[leaf_span_of $points] <= $limit} {
     return [list $points]
   }
   set xs {}
@@ -82,15 +143,16 @@ foreach net [$leaf_block getNets] {
     continue
   }
   set points [concat [list [concat [leaf_xy $driver] [list $driver]]] $sinks]
-  if {[leaf_span_of $points] > $leaf_span} {
-    lappend leaf_nets [list $net $sinks [leaf_span_of $points]]
+  if {[leaf_span_of $points] > $leaf_span || [leaf_crossing $points] ne ""} {
+    set across [expr {[leaf_crossing $points] ne "" ? " across a macro" : ""}]
+    lappend leaf_nets [list $net $sinks [leaf_span_of $points] $across]
   }
 }
 
 set leaf_index 0
 set leaf_split 0
 foreach entry $leaf_nets {
-  lassign $entry net sinks span
+  lassign $entry net sinks span across
   set driver [$net getFirstOutput]
   set driver_inst [$driver getInst]
   set driver_master [$driver_inst getMaster]
@@ -133,11 +195,11 @@ foreach entry $leaf_nets {
     incr leaf_index
   }
   if {[llength $groups] == 1} {
-    puts [format "clock_leaves: %s spans %.0f um with its sinks within %.0f um, buffer moved to them" \
-      [$net getName] $span $leaf_group_span]
+    puts [format "clock_leaves: %s spans %.0f um%s with its sinks within %.0f um, buffer moved to them" \
+      [$net getName] $span $across $leaf_group_span]
   } else {
-    puts [format "clock_leaves: %s spans %.0f um over %d sinks, split into %d leaves" \
-      [$net getName] $span [llength $sinks] [llength $groups]]
+    puts [format "clock_leaves: %s spans %.0f um%s over %d sinks, split into %d leaves" \
+      [$net getName] $span $across [llength $sinks] [llength $groups]]
   }
   incr leaf_split
 }

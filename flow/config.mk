@@ -85,10 +85,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
 export BLOCK_SDC = $(BLOCK_ROOT)/constraints/flow.sdc
-# Routing took about 30 ps of a 10 ps hold margin on scan inputs behind long
-# gated leaf nets (route-blockcarry, -19.3 ps at FF). The leaves are now
-# split after the tree (flow/clock_leaves.tcl), and the margin is 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# Hold margin of the repair steps: what routing takes away plus the +5 ps
+# that the routed hold step aims at (specification, Clock tree). With the
+# gated branches balanced, routing took 8.6 ps at FF (route-balance: +7.5 ps
+# at global route, -1.1 ps extracted), so 14 ps; 20 ps had left 13,117 hold
+# cells (1,198 um2) and the core at 49.5%.
+export HOLD_SLACK_MARGIN = 14
 # The stock metrics reports take minutes a stage and are not read.
 export SKIP_REPORT_METRICS = 1
 

@@ -1,7 +1,8 @@
 # Clock tree preparation
 
-# Clock wires are routed on M5, whose resistance is a third of the
-# platform's estimate.
+# The tree builder counts clock wires on M5, whose resistance is a third of
+# the platform's estimate. The router puts them on M2 to M7, so the branches
+# are balanced again on a global route (flow/clock_route_balance.tcl).
 set_wire_rc -clock -layer M5
 
 # The tree builder gives macros a tree of their own, clocked well ahead of

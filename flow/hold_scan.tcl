@@ -31,6 +31,12 @@ for {set round 1} {$round <= 8} {incr round} {
   if {[llength $pins] == 0} {
     break
   }
+  # With a global route in place (flow/post_cts.tcl), the new nets are
+  # routed incrementally and the parasitics come from the routes.
+  set routed [expr {![catch {grt::have_routes} have] && $have}]
+  if {$routed} {
+    global_route -start_incremental
+  }
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
@@ -46,6 +52,12 @@ for {set round 1} {$round <= 8} {incr round} {
     incr scan_hold_added
   }
   global_connect
-  estimate_parasitics -placement
+  if {$routed} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 puts "hold_scan: $scan_hold_added delay cells on scan inputs"

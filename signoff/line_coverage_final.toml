@@ -10,6 +10,15 @@ synth = "build/flow_final/results/asap7/line_coverage/base/1_2_yosys.v"
 odb = "build/flow_final/results/asap7/line_coverage/base/6_final.odb"
 gds = "build/flow_final/results/asap7/line_coverage/base/6_final.gds"
 
+# The outline and every pin stay where the base revision has them
+# (make final-start builds the start database from the base revision's
+# sign-off commit). Supply terminals are not covered here: make supply-pins
+# compares the M9 straps of both final databases.
+[frozen]
+start = "build/final_start/2_floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "both revisions share one outline and one pin placement, so that chip integration takes either without change"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
