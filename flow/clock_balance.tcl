@@ -6,6 +6,8 @@
 # the clock's ungated registers. A late branch takes its clock through a
 # new buffer from a net further up its own path, and an early one gets
 # buffers in front. A gate moves with its whole group, in three passes.
+# flow/post_cts.tcl runs the passes on placement estimates after the tree,
+# and flow/clock_route_balance.tcl again on a global route.
 # No branch is moved above the clock gate it sits under. ORFS sources this
 # file inside a procedure, so the settings the procedures share are global.
 
@@ -21,6 +23,8 @@ set ::balance_loads {}
 # flow/clock_route_balance.tcl, which sets this to grt and routes the
 # nets that a pass changes incrementally.
 set ::balance_mode placement
+# Names of the buffers and nets a pass adds; each session has its own.
+set ::balance_prefix clkbal
 
 proc balance_estimate {} {
   if {$::balance_mode eq "grt"} {
@@ -169,8 +173,8 @@ proc balance_apply {move} {
   # itself gains no wire and its other branches keep their timing.
   if {$kind eq "tap"} {
     lassign $value net load
-    set buffer [odb::dbInst_create $balance_block $balance_tap_master "clkbal_$balance_index"]
-    set fed [odb::dbNet_create $balance_block "clkbalnet_$balance_index"]
+    set buffer [odb::dbInst_create $balance_block $balance_tap_master "${::balance_prefix}_$balance_index"]
+    set fed [odb::dbNet_create $balance_block "${::balance_prefix}net_$balance_index"]
     incr balance_index
     $fed setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -185,8 +189,8 @@ proc balance_apply {move} {
   lassign [$inst getLocation] x y
   for {set stage 0} {$stage < $value} {incr stage} {
     set net [$input getNet]
-    set buffer [odb::dbInst_create $balance_block $balance_master "clkbal_$balance_index"]
-    set fed [odb::dbNet_create $balance_block "clkbalnet_$balance_index"]
+    set buffer [odb::dbInst_create $balance_block $balance_master "${::balance_prefix}_$balance_index"]
+    set fed [odb::dbNet_create $balance_block "${::balance_prefix}net_$balance_index"]
     incr balance_index
     $fed setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -303,5 +307,3 @@ proc balance_clocks {} {
   }
   puts "clock_balance: $dead clock buffers without loads removed"
 }
-
-balance_clocks
