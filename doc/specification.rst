@@ -478,10 +478,10 @@ M2 and M4, where the macros block the lower layers. On route-balance the
 gate groups that the passes had brought within 503 to 594 ps came out of
 routing 468 to 630 ps apart. Against the extracted arrivals, the groups'
 offsets spread over 148 ps on placement estimates and over 54 ps on a
-global route of the same tree. So the tree stage then routes the block
-globally (``flow/clock_route_balance.tcl``) and runs the three passes again
-on those parasitics, rerouting the nets that each pass changes. The global
-route stage routes afresh.
+global route of the same tree. So a stage of its own after the tree stage
+(``flow/clock_route_balance.tcl``) routes the block globally and runs the
+three passes again on those parasitics, rerouting the nets that each pass
+changes. The global route stage then routes and repairs afresh.
 
 No leaf net crosses a macro. A leaf whose buffer and registers lie on
 opposite sides of a macro is split at the macro, each side with its own
