@@ -483,6 +483,17 @@ global route of the same tree. So a stage of its own after the tree stage
 three passes again on those parasitics, rerouting the nets that each pass
 changes. The global route stage then routes and repairs afresh.
 
+Before the tree, each clock gate whose registers lie on both sides of a
+macro, or further apart than 100 um of half-perimeter, is copied
+(``flow/clock_gate_clone.tcl``): its registers are split at every macro
+between them and into groups of that size, and each group beyond the
+first takes its own copy of the gate, with the same clock, enable and
+test enable, at the group's centre. Every copy is the same enable on the
+same clock, so each register keeps its function, and the sign-off
+equivalence check proves the gates as enables. Each copy's branch then
+stays in its region; on route-balance's placement the skew on a global
+route fell from 256 to 125 ps (tree-clone).
+
 No leaf net crosses a macro. A leaf whose buffer and registers lie on
 opposite sides of a macro is split at the macro, each side with its own
 copy of the leaf buffer fed from the same net, so that no path gains a

@@ -18,3 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "cts_prepare: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# Clock gates whose registers lie across macros or far apart are cloned by
+# region, so that each copy's branch stays local.
+source $::env(BLOCK_ROOT)/flow/clock_gate_clone.tcl
