@@ -103,13 +103,17 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make layout-scripts` | Scan shift simulation, clock skew (insertion and skew of each clock at SS, TT and FF, and the port registers), SLVT share, the floorplan check and the hold cell count on the final database (`layout-scripts-negative` runs the first three on planted faults) |
 | `make hold-cells` | Hold cells of a database (`HOLD_DB`), their area and the kind of pin each chain ends on |
 | `make final-bench` | The final revision's bench on a patched copy of the RTL under `build/final` (`final-check-cases`, `final-check-base-cases`, `final-synth-trial` and `base-synth-trial` beside it) |
-| `make ci` | Case check, bench with its coverage and mutants, the final revision's cases and bench, flow through placement with its checks, `signoff --early`, four-state check |
+| `make final-place` | The final revision through synthesis, floorplan and placement in the frozen outline under `build/flow_final`, with the floorplan check |
+| `make final-start` | The final revision's start database for its frozen pins and outline, from the base revision's sign-off commit (`BASE_COMMIT`, tag `base-1.0` by default) in a work tree of its own |
+| `make supply-pins` | The M9 supply pins of the base and final databases compared shape by shape (`supply-pins-negative` moves one strap and must fail) |
+| `make ci` | Case check, bench with its coverage and mutants, the final revision's cases and bench, flow through placement with its checks, the supply pin check on a moved strap, `signoff --early`, four-state check |
 
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
 (synthesis and placement of the whole design, and beside them the bench,
 its coverage, its mutants and the final revision's bench), against an aim
-of 20 minutes. The last whole run, from a clean clone of commit c51fc51
-with an empty `HOME`, printed `ci: 9 passed, 0 failed` after 27 minutes.
+of 20 minutes. The last whole run, from a clean clone of commit f8e9373
+with an empty `HOME` and beside a full flow run at eight threads, printed
+`ci: 10 passed, 0 failed` after 28 minutes.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
