@@ -228,7 +228,15 @@ reviewed against the budgets, the limits and the first full pass
        commit in a work tree of its own, and a project script compares
        the M9 supply pins of both revisions.
      - The final revision's sign-off run with that start, and the supply
-       pin comparison failing once on a moved strap
+       pin comparison failing once on a moved strap. ``make final-start``
+       builds the start database in a work tree of ``BASE_COMMIT`` (the
+       tag ``base-1.0``, not yet set), and the final revision's
+       configuration holds ``ports``, ``pins``, ``pin_order`` and
+       ``outline`` to it. ``scripts/check_supply_pins.py`` passes route-
+       balance's floorplan against its final database (28 shapes on each
+       supply) and fails on one VDD strap moved 1 um (``make
+       supply-pins-negative``, in CI). The final revision's sign-off run
+       has not been made
    * - DR-13
      - Routing took about 27 ps of hold at FF on route-leaves (+20.0 ps at
        global route, -7.1 ps extracted), and the routed hold step, which
@@ -257,7 +265,10 @@ reviewed against the budgets, the limits and the first full pass
        utilization of both revisions from ``make floorplan-final``. The
        specified arithmetic adds 27.2% of standard-cell area
        (synth-final-trial), and the base revision reads 49.5%
-       (route-balance), so neither target is met yet
+       (route-balance), so neither target is met yet. Placed in the frozen
+       outline (place-final), the final revision's standard cells take
+       56.9% of the free core against the base revision's 43.6% at the
+       same stage
    * - DR-15
      - The routed base closed hold at +4.2 ps at FF. Flat timing at the
        chip level has read hold inside a block 4 to 6 ps worse than the
