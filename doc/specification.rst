@@ -711,6 +711,32 @@ product of the whole 16-bit width for a base-revision line, and
 it. ``S`` travels with the line to stage 4, where E4's constant is formed
 as ``dx*X0 + dy*Y0 + S``.
 
+Timing of the general end edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With general end edges the walker, coarse and fine tests no longer fold
+to constants, and the placed final revision missed setup by up to 205 ps
+(place-final), on adds that synthesis maps as ripple chains. The patch
+therefore changes more of the copy than setup:
+
+* The adds on the failing paths of the fine, coarse, walker and setup
+  stages use 8-bit carry-select blocks (``carry_select_adder``), and a
+  test that needs only a sign uses the block carries alone
+  (``sum_sign``). Their block sums and carries are kept as nets, so that
+  synthesis cannot merge them back into one chain.
+* The fine stage keeps the oldest of its two held records in a front
+  register, so that the line registers load it without a 377-bit select,
+  and folds the four edges' block tests into two local flags before its
+  base register.
+* Setup copies its pair phase for each digit and operand select, and
+  picks the seed table's index straight from the squared length.
+* Each bin macro pair has its own retry flag and its own copy of the
+  bin's low bit, and the read pointers step through AND-OR selects.
+
+None of these changes alters a cycle or a result, and the base cases
+still pass on the patched copy. Placed on ideal clocks the worst unit is
+the bin queues at -42.8 ps (place-final-adders).
+
 Verification
 ~~~~~~~~~~~~
 
