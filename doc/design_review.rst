@@ -268,7 +268,8 @@ reviewed against the budgets, the limits and the first full pass
        (route-balance), so neither target is met yet. Placed in the frozen
        outline (place-final), the final revision's standard cells take
        56.9% of the free core against the base revision's 43.6% at the
-       same stage
+       same stage, and 57.3% with the adders and selects that close its
+       placed timing (place-final-adders)
    * - DR-15
      - The routed base closed hold at +4.2 ps at FF. Flat timing at the
        chip level has read hold inside a block 4 to 6 ps worse than the
