@@ -199,7 +199,8 @@ reviewed against the budgets, the limits and the first full pass
      - ``make floorplan-final`` on the final database of the closing run,
        with the derivation in the specification (Floorplan). On
        route-balance the bound is 75% and one window reads 76.9%, which
-       stays open
+       stays open. route-clone reads 69.8% at its global route and has no
+       final database
    * - DR-11
      - Every detailed route peaked at 38 to 39 GB whatever its thread
        count, so two side by side need about 78 GB of the machine's 47 GB.
@@ -216,7 +217,9 @@ reviewed against the budgets, the limits and the first full pass
        3.6 hours to the routed database (global route 87 minutes,
        detailed route 94 minutes at 37.9 GB), the ECO 8 minutes, the
        sign-off run 28 minutes, and the whole ``make signoff`` of the base
-       revision 273 minutes
+       revision 273 minutes. On route-clone, on a replaced machine with
+       trials beside it, the first two passes of detailed routing alone
+       took about 150 minutes at 37.8 GB
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
@@ -250,7 +253,10 @@ reviewed against the budgets, the limits and the first full pass
        and area, in the runs table for each routed run. On route-balance,
        with the gates balanced, routing took 8.6 ps at FF (+7.5 ps at
        global route, -1.1 ps extracted) against 27 ps on route-leaves,
-       with 13,117 hold cells (1,198 um2) under the 20 ps margin
+       with 13,117 hold cells (1,198 um2) under the 20 ps margin. With
+       cloned gates and a 14 ps margin route-clone reads +14.0 ps at
+       global route with 4,201 hold cells (389 um2); it was not routed to
+       the end, so its loss in routing is not known
    * - DR-14
      - 52% of the 31,894 um2 free core is 16,585 um2. With the base at
        48% (15,309 um2), 8% more logic leaves 51 um2 of room, while the
@@ -265,7 +271,8 @@ reviewed against the budgets, the limits and the first full pass
        utilization of both revisions from ``make floorplan-final``. The
        specified arithmetic adds 27.2% of standard-cell area
        (synth-final-trial), and the base revision reads 49.5%
-       (route-balance), so neither target is met yet. Placed in the frozen
+       (route-balance) and 47.1% at global route (route-clone), which
+       leaves the final revision far over its target. Placed in the frozen
        outline (place-final), the final revision's standard cells take
        56.9% of the free core against the base revision's 43.6% at the
        same stage, and 57.3% with the adders and selects that close its

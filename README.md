@@ -35,11 +35,26 @@ four-state check and the SLVT share. The `slack`, `electrical` and
 `clocks` groups of that run also list three rows of `signoff/pending` that
 no longer fail, which are now removed.
 
+A second full run, route-clone (`make signoff` from a clean clone of
+commit d6ec248, with clock gates cloned by region, no clock leaf across a
+macro, the balance on a global route and a hold margin of 14 ps), was cut
+off by the end of its session in detailed routing, so it has no routed
+database and no sign-off verdict. At its global route it reads 47.1%
+utilization and 69.8% local density, both inside their targets, with
+4,201 hold cells (route-balance 13,117), setup -3.5 ps and hold +14.0 ps
+on the global route's parasitics. From the next commit on, the balance
+stage also delays the early clock branches on a fresh global route, which
+took the skew of route-clone's tree there from 109.5 to 83.5 ps
+(tree-delay3). No routed run has that stage yet.
+
 Open, each in `signoff/pending` with its figure: clock slew at 93 of
 13,382 clock pins (189 ps at TT against 60 ps), the skew of `clk` (228 ps
 at SS against 60 ps), utilization 49.5% against 48%, local density 76.9%
 against 75% in one window, and the final revision's area, whose specified
-arithmetic adds 27% of standard cells against the 8% planned.
+arithmetic adds 27% of standard cells against the 8% planned. The
+final revision places at 57.3% utilization with its worst unit at
+-42.8 ps on ideal clocks, inside the -47 ps bound (place-final-adders);
+it has not been taken further.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,7 +63,7 @@ arithmetic adds 27% of standard cells against the 8% planned.
 | Register clock | 5 ns | met | route-balance, `signoff` |
 | Hold | met at FF with delay cells allowed, +5 ps aimed | +3.4 ps at FF in `func`, the worst of both modes and every corner (the flow's ECO read +5.0 ps); 13,117 hold cells | route-balance, `signoff` |
 | Port registers | within 5% of the period of the mean arrival | -32.7 to +15.1 ps at SS, within 47.15 ps at every corner | route-balance, `signoff` clocks, `make clock-skew` |
-| Clock skew of `clk` | 60 ps at SS | 228.2 ps (457.9 to 686.1 ps) | route-balance, `make clock-skew` |
+| Clock skew of `clk` | 60 ps at SS | 228.2 ps (457.9 to 686.1 ps) extracted; 83.5 ps on a global route with the delay passes | route-balance, `make clock-skew`; tree-delay3 |
 | Clock slew | 60 ps | 189 ps at TT, 93 of 13,382 clock pins over | route-balance, `signoff` clocks |
 | Pin slew | 320 ps | met at every pin | route-balance, `signoff` electrical |
 | Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 112,570 after routing | route-balance |
@@ -57,8 +72,8 @@ arithmetic adds 27% of standard cells against the 8% planned.
 | `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
 | `read_latency_cycles` | at most 4 | 4 | bench workload |
 | Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-balance |
-| Utilization | 48% base, 52% final | 49.5% (15,780 um2 over 31,894 um2); final revision about 62% by its trial synthesis | route-balance, `make floorplan-final`; synth-final-trial |
-| Local density outside the bin array | at most 75% in any 10 um window | 76.9% at (101, 111) um | route-balance, `make floorplan-final` |
+| Utilization | 48% base, 52% final | 49.5% (15,780 um2 over 31,894 um2); 47.1% at global route in route-clone; final revision 57.3% placed | route-balance, `make floorplan-final`; route-clone; place-final-adders |
+| Local density outside the bin array | at most 75% in any 10 um window | 76.9% at (101, 111) um; 69.8% at global route in route-clone | route-balance, `make floorplan-final`; route-clone |
 | SLVT share | at most 25% of cells | 9.3% | route-balance, `make vt-share` |
 | Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-balance, `make scan-shift` |
 | Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-balance |
