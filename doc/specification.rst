@@ -483,21 +483,15 @@ global route of the same tree. So a stage of its own after the tree stage
 three passes again on those parasitics, rerouting the nets that each pass
 changes. The global route stage then routes and repairs afresh.
 
-A fresh global route of that result still put 126 of the 186 gates more
+A fresh global route of that result still puts 126 of the 186 gates more
 than 8 ps late, by up to 80 ps (route-clone), because the incremental
 routes of the passes differ from a fresh route of the same netlist, and a
-gate that takes its clock from further up gains a long new wire. So the
-same stage then only delays. Each branch (a gate, or the leaf buffer of
-ungated flops) that is more than 8 ps ahead of the latest branch gets
-BUFx4 buffers in front of it, about 25 ps each on a global route, and
-the whole block is routed again after each of up to three passes. The
-first pass rounds down so that no branch overshoots. A leaf buffer that
-also clocks gates hands its flops to a new BUFx12 among them, which takes
-the delay. A second fresh route of the same netlist reads the same arrivals.
-Whether the global route stage, which runs pin access first, routes the
-clock exactly so has not been measured. On route-clone's tree the delay
-passes took the skew on a global route from 109.5 to 83.5 ps
-(tree-delay3).
+gate that takes its clock from further up gains a long new wire. Passes
+that only delay the early branches, with a fresh route after each, were
+tried and are not in the flow: they narrowed the bulk of the arrivals,
+but a few gates in the bin array came out later once the other branches'
+buffers changed the routes around the macros (tree-delay3 and
+tree-delaystage in the runs table).
 
 Before the tree, each clock gate whose registers lie on both sides of a
 macro, or further apart than 100 um of half-perimeter, is copied

@@ -42,10 +42,9 @@ off by the end of its session in detailed routing, so it has no routed
 database and no sign-off verdict. At its global route it reads 47.1%
 utilization and 69.8% local density, both inside their targets, with
 4,201 hold cells (route-balance 13,117), setup -3.5 ps and hold +14.0 ps
-on the global route's parasitics. From the next commit on, the balance
-stage also delays the early clock branches on a fresh global route, which
-took the skew of route-clone's tree there from 109.5 to 83.5 ps
-(tree-delay3). No routed run has that stage yet.
+on the global route's parasitics. Passes that only delay the early clock
+branches on a fresh global route were tried on its tree (83.5 ps of skew
+in one trial, 134.1 ps as a whole stage) and are not in the flow.
 
 Open, each in `signoff/pending` with its figure: clock slew at 93 of
 13,382 clock pins (189 ps at TT against 60 ps), the skew of `clk` (228 ps
@@ -63,7 +62,7 @@ it has not been taken further.
 | Register clock | 5 ns | met | route-balance, `signoff` |
 | Hold | met at FF with delay cells allowed, +5 ps aimed | +3.4 ps at FF in `func`, the worst of both modes and every corner (the flow's ECO read +5.0 ps); 13,117 hold cells | route-balance, `signoff` |
 | Port registers | within 5% of the period of the mean arrival | -32.7 to +15.1 ps at SS, within 47.15 ps at every corner | route-balance, `signoff` clocks, `make clock-skew` |
-| Clock skew of `clk` | 60 ps at SS | 228.2 ps (457.9 to 686.1 ps) extracted; 83.5 ps on a global route with the delay passes | route-balance, `make clock-skew`; tree-delay3 |
+| Clock skew of `clk` | 60 ps at SS | 228.2 ps (457.9 to 686.1 ps) extracted; 109.5 ps on a fresh global route of route-clone's tree | route-balance, `make clock-skew`; route-clone |
 | Clock slew | 60 ps | 189 ps at TT, 93 of 13,382 clock pins over | route-balance, `signoff` clocks |
 | Pin slew | 320 ps | met at every pin | route-balance, `signoff` electrical |
 | Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 112,570 after routing | route-balance |
