@@ -125,9 +125,9 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
 (synthesis and placement of the whole design, and beside them the bench,
 its coverage, its mutants and the final revision's bench), against an aim
-of 20 minutes. The last whole run, from a clean clone of commit f8e9373
-with an empty `HOME` and beside a full flow run at eight threads, printed
-`ci: 10 passed, 0 failed` after 28 minutes.
+of 20 minutes. The last whole run, from a clean clone of commit d6ec248 with an empty
+`HOME` and beside a full flow run at eight threads, printed
+`ci: 10 passed, 0 failed` after 44 minutes.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
