@@ -75,7 +75,8 @@ base-synth-timing:
 
 # Physical build of the final revision in the frozen outline: the same flow
 # and pin script on the patched RTL, in a work folder of its own. Only
-# placement and its floorplan check so far (a trial of its utilization).
+# final-place stops after placement and its floorplan check (a trial of its
+# utilization); final-gds runs the whole flow.
 FINAL_FLOW := build/flow_final
 FINAL_FLOW_RTL = $(abspath $(FINAL))/rtl/line_coverage_pkg.sv \
   $(filter-out %/line_coverage_pkg.sv,$(sort $(wildcard $(abspath $(FINAL))/rtl/*.sv)))
@@ -84,6 +85,11 @@ FINAL_LAYOUT_DB := $(FINAL_FLOW)/results/asap7/line_coverage/base/6_final.odb
 .PHONY: final-place
 final-place: final-src
 	$(MAKE) --no-print-directory place check-floorplan FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
+
+# The whole flow of the final revision to GDS in the same work folder
+.PHONY: final-gds
+final-gds: final-src
+	$(MAKE) --no-print-directory gds FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
 
 # Start database of the final revision's frozen checks: the base revision's
 # floorplan, with its pins, built from the base revision's sign-off commit
