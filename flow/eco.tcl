@@ -6,7 +6,9 @@
 # footprint and pins in all three flavours, so the routing stays as it is and
 # only the cell masters change. Drivers of nets over 300 ps of slew move to
 # SLVT first (flow/eco_slew.tcl). Hold and the SLVT share are reported after
-# the swap; the final stage extracts and reports the result again.
+# the swap. Clock buffers on the capture branch of a path that still fails
+# then take a slower flavour. The final stage extracts and reports the
+# result again.
 #
 # Reads 5_3_fillcell.odb and 5_4_eco_in.spef, writes 5_4_eco.odb, 5_4_eco.sdc and the report
 # 5_4_eco.rpt. A run that ends with unrouted nets fails.
@@ -160,6 +162,140 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 
+# Capture clocks of the paths that still fail
+# Where a failing path's capture register is clocked earlier than its launch
+# register, the clock buffers that lie on the capture branch only take a
+# slower Vt: the capture edge comes later, by a few picoseconds a buffer,
+# and the routing stays as it is. Buffers that also clock the launch register
+# are left, since slowing them moves both ends. Each change is kept only if
+# the setup shortfall against a small target falls and the fast corner's
+# worst hold slack and count of hold misses do not get worse; the hold step
+# (flow/eco_hold.tcl) then restores its margin on data paths.
+proc slower_master {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] == 0 \
+      && [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] == 0} {
+    return ""
+  }
+  foreach lib $::db_libs {
+    set found [$lib findMaster $slower]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return ""
+}
+
+# Clock cells from a register's clock pin up to the port, nearest first
+proc clock_chain {inst} {
+  set chain {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock] || [llength $chain] > 40} {
+      break
+    }
+    lappend chain $cell
+    set iterm "NULL"
+    foreach pin {A CLK} {
+      set next [$cell findITerm $pin]
+      if {$next ne "NULL"} {
+        set iterm $next
+        break
+      }
+    }
+  }
+  return $chain
+}
+
+# Setup slack aimed at, in ps (the SDC's unit): a little above zero, since
+# sign-off's own extraction may read a picosecond or two apart
+set capture_target 2.0
+
+# Shortfall against the target summed over the endpoints under it (ps,
+# negative), the fast corner's worst hold slack, and the count of hold misses
+proc capture_state {} {
+  set shortfall 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::capture_target] {
+    set shortfall [expr {$shortfall + [get_property $path slack] - $::capture_target}]
+  }
+  set fast [sta::find_scene fast]
+  return [list $shortfall [sta::worst_slack_scene $fast min] [sta::endpoint_violation_count min]]
+}
+
+set clock_slowed 0
+set tried [dict create]
+for {set round 1} {$round <= 40} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $capture_target]
+  if {[llength $paths] == 0} {
+    break
+  }
+  # One buffer a round: the one nearest the capture register of the worst
+  # failing path, on the capture branch only, not yet tried
+  set choice ""
+  foreach path $paths {
+    set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+    set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$capture eq "" || $launch eq ""} {
+      continue
+    }
+    set capture_inst [sta::sta_to_db_inst $capture]
+    set launch_inst [sta::sta_to_db_inst $launch]
+    if {[$capture_inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set shared [dict create]
+    if {[$launch_inst findITerm CLK] ne "NULL"} {
+      foreach cell [clock_chain $launch_inst] {
+        dict set shared [$cell getName] 1
+      }
+    }
+    foreach cell [clock_chain $capture_inst] {
+      set name [$cell getName]
+      if {[dict exists $shared $name] || [dict exists $tried $name]} {
+        continue
+      }
+      if {[slower_master [$cell getMaster]] ne ""} {
+        set choice $cell
+        break
+      }
+    }
+    if {$choice ne ""} {
+      break
+    }
+  }
+  if {$choice eq ""} {
+    break
+  }
+  dict set tried [$choice getName] 1
+  lassign [capture_state] tns hold misses
+  set old [[$choice getMaster] getName]
+  set sta_cell [sta::find_instance [$choice getName]]
+  if {$sta_cell eq "NULL" || $sta_cell eq ""} {
+    error "capture clock cell [$choice getName] not found by the timer"
+  }
+  replace_cell $sta_cell [[slower_master [$choice getMaster]] getName]
+  lassign [capture_state] new_tns new_hold new_misses
+  if {$new_tns > $tns && $new_hold >= min($hold, 0.0) && $new_misses <= $misses} {
+    incr clock_slowed
+    eco_line [format "capture %2d   %s %s to %s: shortfall %.1f to %.1f ps" $round [$choice getName] \
+      $old [[$choice getMaster] getName] $tns $new_tns]
+  } else {
+    replace_cell $sta_cell $old
+  }
+}
+eco_line "capture      $clock_slowed clock buffers on capture branches moved to a slower Vt"
+
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -179,7 +315,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength [[ord::get_db_block] getInsts]] != [dict size $before]} {
   error "the Vt swap removed instances"
 }
-eco_line "swapped      $swapped cells to a faster Vt flavour, none added, moved or resized"
+eco_line "swapped      $swapped cells to another Vt flavour, none added, moved or resized"
 
 eco_timing "after swap"
 eco_vt "after swap"
