@@ -547,6 +547,28 @@ pushed 80 data pins of route-leaves past 320 ps at SS. The routed ECO then
 moves the driver of any net still over 300 ps to SLVT, which keeps its
 footprint and its wires.
 
+The routed ECO (``flow/eco.tcl``, ``flow/eco_hold.tcl``,
+``flow/eco_route.tcl``) runs in three steps on the extracted routed
+database. First the cells of each failing setup path move to SLVT, outside
+hold paths with under 20 ps of slack. Where a path still fails because its
+capture register is clocked earlier than its launch register, the clock
+buffers that lie on the capture branch only, not on the launch branch,
+move to a slower Vt one at a time, nearest the register first, and a move
+is kept only if the setup shortfall against +2 ps falls and no hold miss
+is added at FF. On route-clone this took the last four endpoints from
+-9.5 ps to +2.6 ps with five BUFx12 buffers moved from LVT to RVT: the
+failing paths in ``u_fine.g_edge[1]`` were launched at 482 ps and
+captured at 383 ps, two branches of one unit 100 ps apart. Second, the
+cells of hold paths under +5 ps at FF move to a slower Vt. Third, the
+edits that change footprints or nets: a delay cell ahead of a hold
+endpoint still under +5 ps where setup keeps 30 ps, a stronger driver for
+a net still over 300 ps, and a register that the tree builder hung on a
+net of the tree's upper levels, among its buffers, moves to the nearest
+leaf net if its clock slew at SS is over 60 ps (route-clone:
+``u_bins.u_read_port.cov_data[121]``, 70 um from its BUFx12, 106 ps at
+TT). Their nets are routed again incrementally, the rest of the wiring
+stays, and a violation left by that route fails the stage.
+
 Timing budgets
 --------------
 

@@ -1,13 +1,19 @@
 # Routed ECO with new cells, after the Vt steps
 # Hold endpoints still under the target at FF get a delay cell in front of
 # their pin, and drivers still over the slew limit take a stronger size.
-# Both change footprints, so the changed nets are routed again
-# incrementally, the rest of the wiring stays. Reads 5_4_eco_hold.odb and
-# its extraction 5_4_eco_route_in.spef, writes 5_4_eco_route.odb.
+# A register that the tree builder hung on a net of the tree's upper levels,
+# among clock buffers, moves to the nearest leaf net when its clock slew is
+# over the limit (route-clone: u_bins.u_read_port.cov_data[121], 70 um from
+# its driver, 106 ps at TT against 60 ps).
+# All of these change nets or footprints, so the changed nets are routed
+# again incrementally, the rest of the wiring stays. Reads 5_4_eco_hold.odb
+# and its extraction 5_4_eco_route_in.spef, writes 5_4_eco_route.odb.
 
 utl::set_metrics_stage "eco_route__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
+# Layers and adjustments of the flow's global route
+source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_ROOT)/flow/final_rc.tcl
 foreach corner {slow fast} {
@@ -65,6 +71,80 @@ foreach net [get_nets *] {
     if {[llength $driver] == 1} {
       lappend slew_cells [list [get_cells -of_objects $driver] $worst]
     }
+  }
+}
+
+# Registers on the tree's upper nets
+# The clock slew limit is 60 ps at TT (specification, Clock tree); this
+# session holds the slow and fast corners, and a register over 60 ps at the
+# slow corner is taken, which is stricter.
+set clock_slew_limit 60.0
+set clock_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A" && [string match BUF* $master]} {
+      lappend buffers $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $buffers] < 2 || [llength $registers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    set pin [sta::find_pin [[$iterm getInst] getName]/CLK]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      # A leaf: its net reaches registers and no further buffer
+      set leaf 0
+      foreach load [$out getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set name [[$load getMTerm] getName]
+        if {$name eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+          set leaf 1
+        } elseif {$name eq "A"} {
+          set leaf 0
+          break
+        }
+      }
+      if {!$leaf} {
+        continue
+      }
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      route_line [format "  clock %s %.0f ps at the slow corner: no leaf on its net, kept" \
+        [[$iterm getInst] getName] $slew]
+      continue
+    }
+    lappend clock_moves [list $iterm $net [[$best findITerm Y] getNet] $slew [expr {$best_distance / 1000.0}]]
   }
 }
 
@@ -144,6 +224,16 @@ foreach entry $slew_cells {
 }
 route_line "slew         $resized drivers resized"
 
+foreach move $clock_moves {
+  lassign $move iterm from to slew distance
+  $iterm disconnect
+  $iterm connect $to
+  lappend touched $from $to
+  route_line [format "  clock %s %.0f ps at the slow corner: from %s to leaf %s, %.1f um away" \
+    [[$iterm getInst] getName] $slew [$from getName] [$to getName] $distance]
+}
+route_line "clock        [llength $clock_moves] registers moved from upper tree nets to a leaf"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -164,9 +254,22 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 20 -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# The router's last report must be empty: a violation left is a failure.
+if {![file exists $drc_report]} {
+  error "no violation report from the ECO's detailed route"
+}
+set drc_file [open $drc_report]
+set left [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+route_line "route        $left violations left by the ECO's detailed route"
+if {$left > 0} {
+  error "the ECO's detailed route left $left violations ($drc_report)"
+}
 
 if {![design_is_routed]} {
   error "Design has unrouted nets."
