@@ -110,7 +110,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make gds` | The flow on to the clock tree, routing, the timing ECO (`make eco`: a faster Vt on setup paths, `flow/eco.tcl`, then a slower Vt on hold paths, `flow/eco_hold.tcl`, both on the routed database with no routing change), the final database and GDS |
+| `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`; then delay cells, stronger drivers and registers moved off the tree's upper nets with an incremental route, `flow/eco_route.tcl`), the final database and GDS |
 | `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract, netlist, SPEF, timing models at SS, TT and FF, plain SDC for `func` and `shift` (`VIEWS_DB` and `VIEWS_DIR` select another database and folder) |
 | `make views-check` | The views read back against the database and in OpenSTA (`views-check-negative` runs it on planted faults) |
@@ -118,6 +118,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make hold-cells` | Hold cells of a database (`HOLD_DB`), their area and the kind of pin each chain ends on |
 | `make final-bench` | The final revision's bench on a patched copy of the RTL under `build/final` (`final-check-cases`, `final-check-base-cases`, `final-synth-trial` and `base-synth-trial` beside it) |
 | `make final-place` | The final revision through synthesis, floorplan and placement in the frozen outline under `build/flow_final`, with the floorplan check |
+| `make final-gds` | The final revision's whole flow to GDS in the same folder |
 | `make final-start` | The final revision's start database for its frozen pins and outline, from the base revision's sign-off commit (`BASE_COMMIT`, tag `base-1.0` by default) in a work tree of its own |
 | `make supply-pins` | The M9 supply pins of the base and final databases compared shape by shape (`supply-pins-negative` moves one strap and must fail) |
 | `make ci` | Case check, bench with its coverage and mutants, the final revision's cases and bench, flow through placement with its checks, the supply pin check on a moved strap, `signoff --early`, four-state check |
