@@ -10,74 +10,82 @@ rectangular lines) on one outline and one pin placement.
 
 ![Routed base revision](doc/images/routed.png)
 
-The picture is the routed base revision of run route-balance in the
+The picture is the routed base revision of run eco-capture in the
 746-row outline, with its signal wires: the bin array at the east end under
 its M5 to M7 routes, the line FIFO at the north-west, the setup store at
 the south-west and the block list in the middle, with pins on the north and
-west edges (drawn by `flow/layout_image.tcl`). `doc/images/placed.png`
-shows the cells of grt-channel after global routing.
+west edges (drawn by `flow/layout_image.tcl`). The final revision has not
+been routed yet, so it has no picture. `doc/images/placed.png` shows the
+cells of grt-channel after global routing.
 
 ## Status
 
-The base revision's RTL is frozen at commit 093fab2. `make signoff` rebuilt
-it from a clean clone to GDS (route-balance: synthesis to the clock tree
-and routing at commit b7fb1df, the ECO, final and sign-off stages at
-aab18a4, whose changes touch no earlier stage's inputs) and ran the whole
-`signoff run` in `func` and `shift` at every corner and the project's
-scripts. The run ends `SIGNOFF FAIL`, and the design is not signed off.
+The design is not signed off. The base revision's RTL is frozen at commit
+093fab2; the final revision is the patch in `eco/` on top of it.
 
-Closed in that run: setup at every corner (+0.6 ps at SS), hold in both
-modes at every corner (+3.4 ps at worst, short of the +5 ps aimed at), data slew at every pin, the port
-registers at every corner (-32.7 to +15.1 ps of the mean at SS, bound
-47.15 ps), the DRC deck, routing, LVS, static drop, power, the gate-level
-and equivalence checks, the scan shift through all 16 chains, the
-four-state check and the SLVT share. The `slack`, `electrical` and
-`clocks` groups of that run also list three rows of `signoff/pending` that
-no longer fail, which are now removed.
+**Base revision.** The latest whole run is eco-capture: `make signoff` in
+a clone of commit 0494fed into which the work folder of route-clone (a
+`make signoff` from a clean clone of commit d6ec248) was copied. Make's
+stamps, which hold the inputs' content, matched from synthesis to
+detailed routing, so the run took route-clone's routed database and ran
+the ECO stage, the final report, GDS, the whole `signoff run` in `func`
+and `shift` at every corner, and the project's layout scripts. It ends
+`SIGNOFF OPEN` with 26 groups passing and one open row: the clock slew of
+one register, `u_bins.u_read_port.cov_data[121]`, 106.0 ps at TT against
+60 ps, which the tree builder hung on a net of the tree's third level, 70
+um from its buffer. Setup (+2.6 ps at SS), hold (+4.4 ps at FF), the port
+registers, data slew, DRC, routing, LVS, static drop, power, the
+gate-level, equivalence, bench, coverage and mutant checks pass. Of the
+project's scripts, scan shift, the SLVT share, the floorplan rules
+(utilization 47.1%, local density 69.8%) and the four-state check pass,
+and `make clock-skew` fails: `clk` spreads over 125.3 ps at SS against
+the 60 ps aimed at.
 
-A second full run, route-clone (`make signoff` from a clean clone of
-commit d6ec248, with clock gates cloned by region, no clock leaf across a
-macro, the balance on a global route and a hold margin of 14 ps), was cut
-off by the end of its session in detailed routing, so it has no routed
-database and no sign-off verdict. At its global route it reads 47.1%
-utilization and 69.8% local density, both inside their targets, with
-4,201 hold cells (route-balance 13,117), setup -3.5 ps and hold +14.0 ps
-on the global route's parasitics. Passes that only delay the early clock
-branches on a fresh global route were tried on its tree (83.5 ps of skew
-in one trial, 134.1 ps as a whole stage) and are not in the flow.
+Commit 06bbb47 adds the ECO's route step, which moves such a register to
+the nearest leaf and routes the changed nets again. Its first run
+(eco-route, from the same routed database) had not finished when these
+figures were taken: the router reworks the whole block in each pass, about
+50 minutes a pass at eight threads.
 
-Open, each in `signoff/pending` with its figure: clock slew at 93 of
-13,382 clock pins (189 ps at TT against 60 ps), the skew of `clk` (228 ps
-at SS against 60 ps), utilization 49.5% against 48%, local density 76.9%
-against 75% in one window, and the final revision's area, whose specified
-arithmetic adds 27% of standard cells against the 8% planned. The
-final revision places at 57.3% utilization with its worst unit at
--42.8 ps on ideal clocks, inside the -47 ps bound (place-final-adders);
-it has not been taken further.
+**Final revision.** Its patch passes the final and base cases, its bench
+(8 pixels per cycle, 2.0 cycles per line, read latency 4), its mutants
+(30 of 30, and 19 of 20 in control logic) and coverage (100% of lines and
+branches). It places at 57.3% utilization against its target of 52%,
+because its specified arithmetic adds 27% of standard-cell area against
+the 8% planned (`signoff/pending`, final-utilization), with the worst unit
+at -42.8 ps on ideal clocks (place-final-adders). Its whole flow
+(`make final-gds`) has reached the clock tree; it has not been routed or
+signed off, and no tag or release has been made.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +0.6 ps at SS, met at TT and FF | route-balance, `signoff` |
-| Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps, TNS -0.05 ns (placed, ideal clock) | place-leaves |
-| Register clock | 5 ns | met | route-balance, `signoff` |
-| Hold | met at FF with delay cells allowed, +5 ps aimed | +3.4 ps at FF in `func`, the worst of both modes and every corner (the flow's ECO read +5.0 ps); 13,117 hold cells | route-balance, `signoff` |
-| Port registers | within 5% of the period of the mean arrival | -32.7 to +15.1 ps at SS, within 47.15 ps at every corner | route-balance, `signoff` clocks, `make clock-skew` |
-| Clock skew of `clk` | 60 ps at SS | 228.2 ps (457.9 to 686.1 ps) extracted; 109.5 ps on a fresh global route of route-clone's tree | route-balance, `make clock-skew`; route-clone |
-| Clock slew | 60 ps | 189 ps at TT, 93 of 13,382 clock pins over | route-balance, `signoff` clocks |
-| Pin slew | 320 ps | met at every pin | route-balance, `signoff` electrical |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 112,570 after routing | route-balance |
-| `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 |
-| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | bench workload |
-| `cycles_per_line` | at most 2.0 | 2.000 | bench workload |
-| `read_latency_cycles` | at most 4 | 4 | bench workload |
-| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-balance |
-| Utilization | 48% base, 52% final | 49.5% (15,780 um2 over 31,894 um2); 47.1% at global route in route-clone; final revision 57.3% placed | route-balance, `make floorplan-final`; route-clone; place-final-adders |
-| Local density outside the bin array | at most 75% in any 10 um window | 76.9% at (101, 111) um; 69.8% at global route in route-clone | route-balance, `make floorplan-final`; route-clone |
-| SLVT share | at most 25% of cells | 9.3% | route-balance, `make vt-share` |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-balance, `make scan-shift` |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-balance |
-| Static IR drop | 3% per rail | 0.98% on VDD, 0.97% on VSS | route-balance, `signoff` ir |
-| Power | from the workload | 108.3 mW at TT | route-balance, `signoff` power |
+Open, each in `signoff/pending` with its figure: the one clock pin's slew,
+the skew of `clk`, the final revision's utilization, and the mutant that
+survives in both revisions.
+
+| Target | Specification | Base revision | Run | Final revision | Run |
+|---|---|---|---|---|---|
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.6 ps at SS, met at TT and FF | eco-capture, `signoff` | \- | |
+| Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps (placed, ideal clock) | place-leaves | worst unit -42.8 ps | place-final-adders |
+| Register clock | 5 ns | met | eco-capture, `signoff` | \- | |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.4 ps at FF, the worst of both modes and every corner; 4,201 hold cells | eco-capture, `signoff`, `make hold-cells` | \- | |
+| Port registers | within 5% of the period of the mean arrival | within 25.9 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | eco-capture, `signoff` clocks | \- | |
+| Clock skew of `clk` | 60 ps at SS | 125.3 ps (413.3 to 538.6 ps), extracted | eco-capture, `make clock-skew` | \- | |
+| Clock slew | 60 ps | 106.0 ps at TT at one of 13,382 clock pins, the rest within 60 ps | eco-capture, `signoff` clocks | \- | |
+| Pin slew | 320 ps | met at every pin | eco-capture, `signoff` electrical | \- | |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,657 placed and routed | eco-capture, `signoff` size | 121,913 after synthesis, 127,767 placed | synth-final-trial, place-final-adders |
+| `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 | 8 | |
+| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | eco-capture, `signoff` bench | 8 | `make final-bench` |
+| `cycles_per_line` | at most 2.0 | 2.000 | eco-capture, `signoff` bench | 2.0 | `make final-bench` |
+| `read_latency_cycles` | at most 4 | 4 | eco-capture, `signoff` bench | 4 | `make final-bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | eco-capture, `signoff` mutants | 30 of 30, 19 of 20 | final-verify |
+| Coverage | 90% of lines and branches | 100%, 100% | eco-capture, `signoff` coverage | 100%, 100% | final-verify |
+| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | eco-capture | the same outline and pins | frozen |
+| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | eco-capture, `make floorplan-final` | 57.3% placed | place-final-adders |
+| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | eco-capture, `make floorplan-final` | \- | |
+| SLVT share | at most 25% of cells | 10.0% | eco-capture, `make vt-share` | \- | |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | eco-capture, `make scan-shift` | \- | |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-clone, eco-capture | \- | |
+| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | eco-capture, `signoff` ir | \- | |
+| Power | from the workload | 109.5 mW at TT | eco-capture, `signoff` power | \- | |
 
 ## Layout of the repository
 
