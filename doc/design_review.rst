@@ -198,9 +198,9 @@ reviewed against the budgets, the limits and the first full pass
        check holds it.
      - ``make floorplan-final`` on the final database of the closing run,
        with the derivation in the specification (Floorplan). On
-       route-balance the bound is 75% and one window reads 76.9%, which
-       stays open. route-clone reads 69.8% at its global route and has no
-       final database
+       route-balance the bound is 75% and one window reads 76.9%. On
+       route-clone's final database, and on eco-capture's, the densest
+       window reads 69.8% at (91, 111) um and the check passes
    * - DR-11
      - Every detailed route peaked at 38 to 39 GB whatever its thread
        count, so two side by side need about 78 GB of the machine's 47 GB.
@@ -218,8 +218,10 @@ reviewed against the budgets, the limits and the first full pass
        detailed route 94 minutes at 37.9 GB), the ECO 8 minutes, the
        sign-off run 28 minutes, and the whole ``make signoff`` of the base
        revision 273 minutes. On route-clone, on a replaced machine with
-       trials beside it, the first two passes of detailed routing alone
-       took about 150 minutes at 37.8 GB
+       trials beside its first two passes, detailed routing took 212
+       minutes at 39.4 GB and the flow 352 minutes to GDS. The ECO's
+       route step reruns the router over the whole block, about 50
+       minutes a pass at eight threads and 40 GB (eco-route)
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
@@ -255,8 +257,9 @@ reviewed against the budgets, the limits and the first full pass
        global route, -1.1 ps extracted) against 27 ps on route-leaves,
        with 13,117 hold cells (1,198 um2) under the 20 ps margin. With
        cloned gates and a 14 ps margin route-clone reads +14.0 ps at
-       global route with 4,201 hold cells (389 um2); it was not routed to
-       the end, so its loss in routing is not known
+       global route with 4,201 hold cells (389 um2), and -5.7 ps at FF
+       extracted after routing: routing took 19.7 ps. The routed hold
+       step then read +4.4 ps
    * - DR-14
      - 52% of the 31,894 um2 free core is 16,585 um2. With the base at
        48% (15,309 um2), 8% more logic leaves 51 um2 of room, while the
@@ -271,7 +274,7 @@ reviewed against the budgets, the limits and the first full pass
        utilization of both revisions from ``make floorplan-final``. The
        specified arithmetic adds 27.2% of standard-cell area
        (synth-final-trial), and the base revision reads 49.5%
-       (route-balance) and 47.1% at global route (route-clone), which
+       (route-balance) and 47.1% routed (route-clone), which
        leaves the final revision far over its target. Placed in the frozen
        outline (place-final), the final revision's standard cells take
        56.9% of the free core against the base revision's 43.6% at the
@@ -287,4 +290,8 @@ reviewed against the budgets, the limits and the first full pass
        state the margin.
      - Hold at FF in the sign-off runs of both revisions, and the
        integration notes. On route-balance the routed hold step read
-       +5.0 ps at FF, and the sign-off run +3.4 ps
+       +5.0 ps at FF, and the sign-off run +3.4 ps. On route-clone and
+       eco-capture both read +4.4 ps at one endpoint
+       (``u_fine.g_edge[1].u_edge.sub_b[20]``) whose path has no cell
+       left to slow; the ECO's route step puts a delay cell there where
+       setup keeps 30 ps
