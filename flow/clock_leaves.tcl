@@ -110,6 +110,74 @@ proc leaf_groups {points limit} {
     [leaf_groups [lrange $sorted $half end] $limit]]
 }
 
+# Registers on the tree's upper nets
+# The tree builder can hang a register on a net that feeds further clock
+# buffers, far from the net's driver: route-clone's
+# u_bins.u_read_port.cov_data[121] sat on a net of the tree's third level,
+# 70 um from its BUFx12, and saw 106 ps of slew at TT against 60 ps once
+# routed. Such registers get a leaf of their own, a BUFx12 at their centre
+# fed from the same net, so that they sit one stage below the net like the
+# registers of its other leaves; near ones share it.
+set trunk_index 0
+set trunk_registers 0
+foreach net [$leaf_block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match {BUF*} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr buffers
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match {ICG*} [$master getName]]} {
+      lappend registers [concat [leaf_xy $iterm] [list $iterm]]
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  foreach group [leaf_groups $registers $leaf_group_span] {
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set y [expr {$y - $y % 270}]
+    set buffer [odb::dbInst_create $leaf_block $leaf_master "clktrunk_buf_$trunk_index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $leaf_block "clktrunk_net_$trunk_index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $leaf
+      puts [format "clock_leaves: %s on %s, which feeds %d buffers, moved to a leaf of its own" \
+        [[$iterm getInst] getName] [$net getName] $buffers]
+      incr trunk_registers
+    }
+    incr trunk_index
+  }
+}
+puts "clock_leaves: $trunk_registers registers on upper tree nets moved to $trunk_index new leaves"
+
 set leaf_nets {}
 foreach net [$leaf_block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
