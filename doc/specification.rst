@@ -559,15 +559,21 @@ is added at FF. On route-clone this took the last four endpoints from
 -9.5 ps to +2.6 ps with five BUFx12 buffers moved from LVT to RVT: the
 failing paths in ``u_fine.g_edge[1]`` were launched at 482 ps and
 captured at 383 ps, two branches of one unit 100 ps apart. Second, the
-cells of hold paths under +5 ps at FF move to a slower Vt. Third, the
-edits that change footprints or nets: a delay cell ahead of a hold
+cells of hold paths under +5 ps at FF move to a slower Vt. Neither step
+changes a footprint or a wire. A third step with new cells and an
+incremental route (``make eco-route``: a delay cell ahead of a hold
 endpoint still under +5 ps where setup keeps 30 ps, a stronger driver for
-a net still over 300 ps, and a register that the tree builder hung on a
-net of the tree's upper levels, among its buffers, moves to the nearest
-leaf net if its clock slew at SS is over 60 ps (route-clone:
-``u_bins.u_read_port.cov_data[121]``, 70 um from its BUFx12, 106 ps at
-TT). Their nets are routed again incrementally, the rest of the wiring
-stays, and a violation left by that route fails the stage.
+a net still over 300 ps, and a register moved off the tree's upper nets)
+is not in the chain to GDS: its router reworked the whole block in every
+pass, 49 minutes at eight threads for the first, and left 1,235
+violations (eco-route).
+
+The tree builder can hang a register on a net of the tree's upper levels,
+among its buffers and far from their driver (route-clone:
+``u_bins.u_read_port.cov_data[121]``, 70 um from its BUFx12, 106 ps of
+clock slew at TT). The clock tree stage gives such registers a BUFx12 leaf
+of their own at their centre, fed from the same net, so that they sit one
+stage below it like the registers of its other leaves.
 
 Timing budgets
 --------------

@@ -41,11 +41,13 @@ project's scripts, scan shift, the SLVT share, the floorplan rules
 and `make clock-skew` fails: `clk` spreads over 125.3 ps at SS against
 the 60 ps aimed at.
 
-Commit 06bbb47 adds the ECO's route step, which moves such a register to
-the nearest leaf and routes the changed nets again. Its first run
-(eco-route, from the same routed database) had not finished when these
-figures were taken: the router reworks the whole block in each pass, about
-50 minutes a pass at eight threads.
+An ECO step that moves such a register to the nearest leaf and routes
+the changed nets again was tried (eco-route): its router reworked the
+whole block in each pass, 49 minutes at eight threads for the first, and
+left 1,235 violations, so it was stopped and is not in the flow. Commit
+103a3c1 instead gives such a register a leaf buffer of its own in the
+clock tree stage; the full run with it has reached the clock tree stage
+and has not been routed.
 
 **Final revision.** Its patch passes the final and base cases, its bench
 (8 pixels per cycle, 2.0 cycles per line, read latency 4), its mutants
