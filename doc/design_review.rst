@@ -293,5 +293,5 @@ reviewed against the budgets, the limits and the first full pass
        +5.0 ps at FF, and the sign-off run +3.4 ps. On route-clone and
        eco-capture both read +4.4 ps at one endpoint
        (``u_fine.g_edge[1].u_edge.sub_b[20]``) whose path has no cell
-       left to slow; the ECO's route step puts a delay cell there where
-       setup keeps 30 ps
+       left to slow. A delay cell there needs the ECO's route step, which
+       is not in the flow (eco-route), so the +5 ps is not reached
