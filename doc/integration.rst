@@ -79,7 +79,10 @@ it as minimum and maximum clock tree paths over every register and SRAM
 clock pin. The port budgets count from the mean arrival at the block's
 flops, so a neighbour's registers on these interfaces should be clocked at
 the block's clock pin arrival plus that mean. Both come from the database
-of run route-leaves, rising edge, in ps.
+of run route-leaves, rising edge, in ps; its views are the last that were
+built. On eco-capture, the latest routed base revision, sign-off reads
+the mean at the flops of ``clk`` as 417.0, 317.5 and 262.7 ps at SS, TT
+and FF, and of ``reg_clk`` as 119.3, 87.3 and 69.5 ps.
 
 ======  ==============  ==============  ==============  ==================
 Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
@@ -101,7 +104,10 @@ tree is built.
 The routed hold step aims at +5 ps at FF rather than zero, because flat
 timing at the chip level is expected to read hold inside a block 4 to 6 ps
 worse than the block alone. Sign-off measured hold on route-leaves at
-+4.2 ps at FF, +13.3 ps at TT and +22.4 ps at SS in ``func``. The models show only the
++4.2 ps at FF, +13.3 ps at TT and +22.4 ps at SS in ``func``, and on
+eco-capture, the latest routed base revision, at +4.4 ps at FF, +10.4 ps
+at TT and +15.0 ps at SS, so flat chip timing may read a fraction of a
+picosecond to 1.6 ps of hold miss inside the block at FF. The models show only the
 port arcs, so the chip must time hold inside the block flat at FF, with
 the netlist, its SPEF and the block's SDC.
 
