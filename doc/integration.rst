@@ -106,8 +106,8 @@ timing at the chip level is expected to read hold inside a block 4 to 6 ps
 worse than the block alone. Sign-off measured hold on route-leaves at
 +4.2 ps at FF, +13.3 ps at TT and +22.4 ps at SS in ``func``, and on
 eco-capture, the latest routed base revision, at +4.4 ps at FF, +10.4 ps
-at TT and +15.0 ps at SS, so flat chip timing may read a fraction of a
-picosecond to 1.6 ps of hold miss inside the block at FF. The models show only the
+at TT and +15.0 ps at SS, so flat chip timing may read hold inside the
+block at FF anywhere from +0.4 ps to a miss of 1.6 ps. The models show only the
 port arcs, so the chip must time hold inside the block flat at FF, with
 the netlist, its SPEF and the block's SDC.
 
