@@ -56,24 +56,26 @@ branches). It places at 57.3% utilization against its target of 52%,
 because its specified arithmetic adds 27% of standard-cell area against
 the 8% planned (`signoff/pending`, final-utilization), with the worst unit
 at -42.8 ps on ideal clocks (place-final-adders). Its whole flow
-(`make final-gds`) has reached the clock tree; it has not been routed or
-signed off, and no tag or release has been made.
+(`make final-gds`) reached global route with setup met (+0.05 ps), no
+overflow, 61.5% utilization and 78.9% in the densest window against 75%
+(grt-final). It has not been detailed-routed or signed off, and no tag or
+release has been made.
 
 Open, each in `signoff/pending` with its figure: the one clock pin's slew,
-the skew of `clk`, the final revision's utilization, and the mutant that
-survives in both revisions.
+the skew of `clk`, the final revision's utilization and local density,
+and the mutant that survives in both revisions.
 
 | Target | Specification | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.6 ps at SS, met at TT and FF | eco-capture, `signoff` | \- | |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.6 ps at SS, met at TT and FF | eco-capture, `signoff` | +0.05 ps at SS on the global route's parasitics | grt-final |
 | Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps (placed, ideal clock) | place-leaves | worst unit -42.8 ps | place-final-adders |
 | Register clock | 5 ns | met | eco-capture, `signoff` | \- | |
-| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.4 ps at FF, the worst of both modes and every corner; 4,201 hold cells | eco-capture, `signoff`, `make hold-cells` | \- | |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.4 ps at FF, the worst of both modes and every corner; 4,201 hold cells | eco-capture, `signoff`, `make hold-cells` | +14.0 ps at FF on the global route's parasitics; 5,180 hold cells | grt-final |
 | Port registers | within 5% of the period of the mean arrival | within 25.9 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | eco-capture, `signoff` clocks | \- | |
 | Clock skew of `clk` | 60 ps at SS | 125.3 ps (413.3 to 538.6 ps), extracted | eco-capture, `make clock-skew` | \- | |
 | Clock slew | 60 ps | 106.0 ps at TT at one of 13,382 clock pins, the rest within 60 ps | eco-capture, `signoff` clocks | \- | |
 | Pin slew | 320 ps | met at every pin | eco-capture, `signoff` electrical | \- | |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,657 placed and routed | eco-capture, `signoff` size | 121,913 after synthesis, 127,767 placed | synth-final-trial, place-final-adders |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,657 placed and routed | eco-capture, `signoff` size | 121,913 after synthesis, 137,463 at global route | synth-final-trial, grt-final |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 | 8 | |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | eco-capture, `signoff` bench | 8 | `make final-bench` |
 | `cycles_per_line` | at most 2.0 | 2.000 | eco-capture, `signoff` bench | 2.0 | `make final-bench` |
@@ -81,11 +83,11 @@ survives in both revisions.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | eco-capture, `signoff` mutants | 30 of 30, 19 of 20 | final-verify |
 | Coverage | 90% of lines and branches | 100%, 100% | eco-capture, `signoff` coverage | 100%, 100% | final-verify |
 | Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | eco-capture | the same outline and pins | frozen |
-| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | eco-capture, `make floorplan-final` | 57.3% placed | place-final-adders |
-| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | eco-capture, `make floorplan-final` | \- | |
-| SLVT share | at most 25% of cells | 10.0% | eco-capture, `make vt-share` | \- | |
+| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | eco-capture, `make floorplan-final` | 61.5% at global route (57.3% placed) | grt-final, place-final-adders |
+| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | eco-capture, `make floorplan-final` | 78.9% at (81, 151) um at global route | grt-final |
+| SLVT share | at most 25% of cells | 10.0% | eco-capture, `make vt-share` | 10.6% at global route | grt-final |
 | Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | eco-capture, `make scan-shift` | \- | |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-clone, eco-capture | \- | |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-clone, eco-capture | no overflow at global route | grt-final |
 | Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | eco-capture, `signoff` ir | \- | |
 | Power | from the workload | 109.5 mW at TT | eco-capture, `signoff` power | \- | |
 
