@@ -55,7 +55,12 @@ step place-negative make check-place-negative NUM_CORES=8
 step supply-pins-negative make supply-pins-negative
 step early verdict build/ci/early.signoff.log signoff run signoff/line_coverage.toml --early build/flow/results/asap7/line_coverage/base/3_place.odb --out build/signoff-early
 step four-state scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v
-step four-state-negative bash -c '! scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v +no_reset'
+# The negative run must fail in the simulation itself, on unknown outputs,
+# not earlier for another reason.
+step four-state-negative bash -c 'rm -f build/four_state/run.log; \
+  ! scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v +no_reset \
+  && grep -q "^FOUR_STATE FAIL$" build/four_state/run.log \
+  && grep -q "had an unknown control output" build/four_state/run.log'
 
 wait "$function_job"
 status=$?

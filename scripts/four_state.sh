@@ -6,7 +6,7 @@ shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/four_state
 mkdir -p "$work"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 # The kit ships RVT models only; the LVT and SLVT cells share their function
 for flavour in L SL; do
