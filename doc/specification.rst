@@ -571,9 +571,12 @@ violations (eco-route).
 The tree builder can hang a register on a net of the tree's upper levels,
 among its buffers and far from their driver (route-clone:
 ``u_bins.u_read_port.cov_data[121]``, 70 um from its BUFx12, 106 ps of
-clock slew at TT). The clock tree stage gives such registers a BUFx12 leaf
-of their own at their centre, fed from the same net, so that they sit one
-stage below it like the registers of its other leaves.
+clock slew at TT). At the end of the balance stage such a register gets a
+BUFx12 leaf of its own beside it, fed from the same net, so that it sits
+one stage below that net like the registers of its other leaves. Every
+other cell stays locked while the new buffer is legalised. Added in the
+tree stage instead, the one buffer changed every balance pass after it
+and the tree came out wider (grt-trunkleaf).
 
 Timing budgets
 --------------

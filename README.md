@@ -45,9 +45,12 @@ An ECO step that moves such a register to the nearest leaf and routes
 the changed nets again was tried (eco-route): its router reworked the
 whole block in each pass, 49 minutes at eight threads for the first, and
 left 1,235 violations, so it was stopped and is not in the flow. Commit
-103a3c1 instead gives such a register a leaf buffer of its own in the
-clock tree stage; the full run with it has reached the clock tree stage
-and has not been routed.
+d5adc79 instead gives such a register a leaf buffer of its own at the end
+of the balance stage, with every other cell locked, so that the tree and
+the balance repeat route-clone's (done in the tree stage, the one buffer
+changed the whole balance and left -43.8 ps at global route:
+grt-trunkleaf). The full run with it had not passed the balance stage
+when these figures were taken.
 
 **Final revision.** Its patch passes the final and base cases, its bench
 (8 pixels per cycle, 2.0 cycles per line, read latency 4), its mutants
@@ -138,9 +141,12 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
 (synthesis and placement of the whole design, and beside them the bench,
 its coverage, its mutants and the final revision's bench), against an aim
-of 20 minutes. The last whole run, from a clean clone of commit d6ec248 with an empty
-`HOME` and beside a full flow run at eight threads, printed
-`ci: 10 passed, 0 failed` after 44 minutes.
+of 20 minutes. The last whole run, from a clean clone of commit 701fcdb
+in a bare environment (`env -i` with only `PATH` and an empty `HOME`) and
+beside a flow run at eight threads, printed `ci: 10 passed, 0 failed`
+after 37 minutes. The run before it, at commit 2078706 in the same bare
+environment, failed the four-state step on an unset `FLOW_HOME`, which
+the script now defaults.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
