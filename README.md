@@ -33,7 +33,8 @@ and `shift` at every corner, and the project's layout scripts. It ends
 `SIGNOFF OPEN` with 26 groups passing and one open row: the clock slew of
 one register, `u_bins.u_read_port.cov_data[121]`, 106.0 ps at TT against
 60 ps, which the tree builder hung on a net of the tree's third level, 70
-um from its buffer. Setup (+2.6 ps at SS), hold (+4.4 ps at FF), the port
+um from its buffer. Setup (+2.6 ps at SS), hold (+4.4 ps at FF, short of
+the +5 ps aimed at), the port
 registers, data slew, DRC, routing, LVS, static drop, power, the
 gate-level, equivalence, bench, coverage and mutant checks pass. Of the
 project's scripts, scan shift, the SLVT share, the floorplan rules
