@@ -50,8 +50,10 @@ d5adc79 instead gives such a register a leaf buffer of its own at the end
 of the balance stage, with every other cell locked, so that the tree and
 the balance repeat route-clone's (done in the tree stage, the one buffer
 changed the whole balance and left -43.8 ps at global route:
-grt-trunkleaf). The full run with it had not passed the balance stage
-when these figures were taken.
+grt-trunkleaf). The full run with it (route-trunk) repeated route-clone's
+tree stage byte for byte and its balance to the tenth of a picosecond,
+added the one leaf, and was in global routing when these figures were
+taken.
 
 **Final revision.** Its patch passes the final and base cases, its bench
 (8 pixels per cycle, 2.0 cycles per line, read latency 4), its mutants
