@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 4
 SIGNOFF := signoff run signoff/line_coverage.toml
 
-.PHONY: all cases check-cases bench mutants coverage ci signoff
+.PHONY: all cases check-cases bench mutants coverage ci signoff signoff-base
 
 all: place
 
@@ -39,14 +39,36 @@ coverage:
 ci:
 	scripts/ci.sh
 
-# Whole sign-off of the base revision from a clean checkout
+# Whole sign-off of both revisions from a clean checkout
+# Each revision's chain runs beside the other, in its own work folder, and
+# the two detailed routes take turns on one lock (ROUTE_LOCK). The final
+# revision's stages before routing take FINAL_CORES threads, so that they
+# share the machine with the base revision's route. Each chain's output is
+# in build/signoff_base.log and build/signoff_final.log; the supply pins of
+# both final databases are compared once both chains have ended.
+FINAL_CORES ?= 6
+SIGNOFF_LOCK := $(abspath build)/route.lock
+signoff:
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base ROUTE_LOCK=$(SIGNOFF_LOCK) > build/signoff_base.log 2>&1 & base=$$!; \
+	sleep 60; \
+	$(MAKE) --no-print-directory signoff-final ROUTE_LOCK=$(SIGNOFF_LOCK) NUM_CORES=$(FINAL_CORES) \
+	  > build/signoff_final.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	$(MAKE) --no-print-directory supply-pins || status=1; \
+	grep -H "^SIGNOFF" build/signoff_base.log build/signoff_final.log; \
+	exit $$status
+
+# Whole sign-off of the base revision
 # The flow runs to GDS, then signoff, the project's own scripts and the
 # hand-off views with their check. Every
 # one of them runs however the others end, and the target fails if any did.
 # The run's main figures are compared with runs/signoff.csv; RECORD=--record
 # writes them there instead, for a run that is to become the record.
 RECORD ?=
-signoff: gds images
+signoff-base: gds images
 	status=0; \
 	$(SIGNOFF) -j 8 $(RECORD) --out build/signoff/line_coverage || status=1; \
 	$(MAKE) --no-print-directory -k layout-scripts || status=1; \

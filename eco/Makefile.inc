@@ -91,6 +91,26 @@ final-place: final-src
 final-gds: final-src
 	$(MAKE) --no-print-directory gds FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
 
+# Whole sign-off of the final revision (make signoff runs it beside the base
+# revision's): its flow to GDS and picture, the frozen start database, the
+# whole signoff run, the layout scripts on its database against its own
+# utilization target, the four-state check of its netlist and its views.
+# Every step runs however the others end, and the target fails if any did.
+FINAL_UTILIZATION_TARGET := 52
+FINAL_ARGS = FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
+
+.PHONY: signoff-final
+signoff-final: final-src
+	status=0; \
+	$(MAKE) --no-print-directory gds images $(FINAL_ARGS) IMAGES_DIR=build/images_final || exit 1; \
+	$(MAKE) --no-print-directory final-start || status=1; \
+	$(FINAL_SIGNOFF) -j 8 $(RECORD) --out build/signoff/line_coverage_final || status=1; \
+	$(MAKE) --no-print-directory -k layout-scripts $(FINAL_ARGS) LAYOUT_CHECKS=build/layout_checks_final \
+	  UTILIZATION_TARGET=$(FINAL_UTILIZATION_TARGET) || status=1; \
+	FOUR_STATE_WORK=$(abspath build/four_state_final) scripts/four_state.sh $(FINAL_FLOW)/results/asap7/line_coverage/base/1_2_yosys.v || status=1; \
+	$(MAKE) --no-print-directory views views-check $(FINAL_ARGS) VIEWS_DIR=build/views_final || status=1; \
+	exit $$status
+
 # Start database of the final revision's frozen checks: the base revision's
 # floorplan, with its pins, built from the base revision's sign-off commit
 # in a work tree of its own, not from the current scripts. The commit is

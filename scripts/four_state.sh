@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Four-state (Icarus) reset check of a netlist. Usage: four_state.sh NETLIST [extra plusargs]
+# FOUR_STATE_WORK names its work folder (build/four_state by default).
 set -euo pipefail
 netlist=${1:?netlist}
 shift
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/four_state
+work=${FOUR_STATE_WORK:-$root/build/four_state}
 mkdir -p "$work"
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
