@@ -128,8 +128,10 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`; then delay cells, stronger drivers and registers moved off the tree's upper nets with an incremental route, `flow/eco_route.tcl`), the final database and GDS |
-| `make signoff` | From a clean checkout: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
+| `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`), the final database and GDS; `make eco-route` (delay cells, stronger drivers and registers moved off the tree's upper nets with an incremental route, `flow/eco_route.tcl`) is not in the chain |
+| `make signoff` | From a clean checkout, both revisions side by side (`signoff-base` and `signoff-final`, output in `build/signoff_base.log` and `build/signoff_final.log`), their detailed routes one at a time on a lock, then the supply pin check of both |
+| `make signoff-base` | The base revision: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
+| `make signoff-final` | The final revision in `build/flow_final`: the flow to GDS, its start database (`make final-start`), the whole `signoff` run of `line_coverage_final`, the layout scripts against its 52% target, the four-state check and the views in `build/views_final` |
 | `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract, netlist, SPEF, timing models at SS, TT and FF, plain SDC for `func` and `shift` (`VIEWS_DB` and `VIEWS_DIR` select another database and folder) |
 | `make views-check` | The views read back against the database and in OpenSTA (`views-check-negative` runs it on planted faults) |
 | `make layout-scripts` | Scan shift simulation, clock skew (insertion and skew of each clock at SS, TT and FF, and the port registers), SLVT share, the floorplan check and the hold cell count on the final database (`layout-scripts-negative` runs the first three on planted faults) |
