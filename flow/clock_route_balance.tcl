@@ -13,9 +13,6 @@
 # repair in the same session as these incremental routes stopped with
 # EST-0104).
 #
-# Registers that the tree builder left on the tree's upper nets then get
-# leaves of their own (flow/clock_trunk.tcl).
-#
 # Reads 4_1_cts.odb and 4_cts.sdc, writes 4_2_balance.odb, which make then
 # copies to 4_cts.odb.
 
@@ -32,24 +29,6 @@ set ::balance_prefix clkgrt
 set_propagated_clock [all_clocks]
 global_route -congestion_iterations 30
 balance_clocks
-# Registers left on the tree's upper nets get leaves of their own, after the
-# balance so that its passes run on the tree as built (flow/clock_trunk.tcl).
-# Only the new buffers are placed: every other cell is locked around the
-# legalisation.
-source $::env(BLOCK_ROOT)/flow/clock_trunk.tcl
-if {[trunk_registers] > 0} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clktrunk_buf_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement -verbose
 grt::clear_route_guides
 write_db $::env(RESULTS_DIR)/4_2_balance.odb

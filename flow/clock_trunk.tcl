@@ -5,10 +5,13 @@
 # 70 um from its BUFx12, and saw 106 ps of slew at TT against 60 ps once
 # routed. Such registers get a leaf of their own, a BUFx12 at their centre
 # fed from the same net, so that they sit one stage below the net like the
-# registers of its other leaves; each register gets a leaf of its own. This runs at the end of the balance stage (flow/clock_route_balance.tcl):
-# done in the tree stage, the one added buffer changed every later balance
-# pass, and the tree came out of the balance at 391.5 to 769.1 ps instead
-# of route-clone's 463.5 to 630.3 ps (grt-trunkleaf).
+# registers of its other leaves; each register gets a leaf of its own.
+# flow/grt_trunk.tcl calls it on the global route stage's database. Done in
+# the tree stage, the one added buffer changed every later balance pass,
+# and the tree came out of the balance at 391.5 to 769.1 ps instead of
+# route-clone's 463.5 to 630.3 ps (grt-trunkleaf); done at the end of the
+# balance stage, it changed the global route stage's fresh route of the
+# whole block (route-trunk).
 
 proc trunk_registers {} {
   set block [ord::get_db_block]
