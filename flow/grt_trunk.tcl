@@ -38,32 +38,16 @@ if {$added > 0} {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trunk.rpt
-
-# The changed nets' new routes move the arrivals at the other leaves of the
-# same net: on route-clone's global route, setup at SS went from -7.9 to
-# -17.0 ps at the read port's registers, and hold at FF from +12.1 to
-# +8.2 ps. Timing is repaired as the global route stage repairs it, with
-# the same margins, and the repaired cells are legalised and routed again.
-set_propagated_clock [all_clocks]
-proc trunk_timing {label} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "grt_trunk: %-7s %-4s setup WNS %6.1f ps, hold WNS %6.1f ps" $label $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-  }
-}
-estimate_parasitics -global_routing
-trunk_timing before
-if {$added > 0} {
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trunk_repair.rpt
-  estimate_parasitics -global_routing
-  trunk_timing after
-}
 check_placement -verbose
 puts "grt_trunk: $added leaves added"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# No timing repair follows. The changed nets' new routes move the arrivals
+# at the other leaves of the same net: read from the written database in a
+# session of its own, route-clone's global route went from -7.9 to -17.0 ps
+# of setup at SS (the read port's registers) and from +12.1 to +8.2 ps of
+# hold at FF, which the routed ECO stage is left to repair. Read in this
+# session after the edit, the same database gave +73.1 ps of setup and
+# -41.3 ps of hold at SS, and a repair on those figures started to add
+# hold cells at 2,642 endpoints, so it was stopped; the cause of the
+# difference was not found.
