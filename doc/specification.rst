@@ -571,12 +571,16 @@ violations (eco-route).
 The tree builder can hang a register on a net of the tree's upper levels,
 among its buffers and far from their driver (route-clone:
 ``u_bins.u_read_port.cov_data[121]``, 70 um from its BUFx12, 106 ps of
-clock slew at TT). At the end of the balance stage such a register gets a
-BUFx12 leaf of its own beside it, fed from the same net, so that it sits
-one stage below that net like the registers of its other leaves. Every
-other cell stays locked while the new buffer is legalised. Added in the
-tree stage instead, the one buffer changed every balance pass after it
-and the tree came out wider (grt-trunkleaf).
+clock slew at TT). On the global route stage's database such a register
+gets a BUFx12 leaf of its own beside it, fed from the same net, so that
+it sits one stage below that net like the registers of its other leaves
+(the trunk stage, ``flow/grt_trunk.tcl``). Every other cell stays locked
+while the new buffer is legalised, and only the changed nets are routed
+again. Added in the tree stage instead, the one buffer changed every
+balance pass after it and the tree came out wider (grt-trunkleaf); added
+at the end of the balance stage, it changed the global route stage's
+fresh route of the whole block, and setup at global route after repair
+read -31.1 ps against -3.5 ps without it (route-trunk).
 
 Timing budgets
 --------------

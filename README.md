@@ -45,15 +45,17 @@ the 60 ps aimed at.
 An ECO step that moves such a register to the nearest leaf and routes
 the changed nets again was tried (eco-route): its router reworked the
 whole block in each pass, 49 minutes at eight threads for the first, and
-left 1,235 violations, so it was stopped and is not in the flow. Commit
-d5adc79 instead gives such a register a leaf buffer of its own at the end
-of the balance stage, with every other cell locked, so that the tree and
-the balance repeat route-clone's (done in the tree stage, the one buffer
-changed the whole balance and left -43.8 ps at global route:
-grt-trunkleaf). The full run with it (route-trunk) repeated route-clone's
-tree stage byte for byte and its balance to the tenth of a picosecond,
-added the one leaf, and was in global routing when these figures were
-taken.
+left 1,235 violations, so it was stopped and is not in the flow. Added in
+the tree stage, such a leaf changed the whole balance and left -43.8 ps
+at global route (grt-trunkleaf); added at the end of the balance stage,
+with every other cell locked, it left the tree and the balance as
+route-clone's but changed the global route stage's fresh route of the
+whole block, and setup at global route read -31.1 ps after repair against
+route-clone's -3.5 ps (route-trunk, stopped). The flow now adds it on the
+global route stage's database, with only the changed nets routed again
+(the trunk stage, commit c04b8ef); the run with it (route-grtleaf, from
+route-clone's global route) was in detailed routing when these figures
+were taken.
 
 **Final revision.** Its patch passes the final and base cases, its bench
 (8 pixels per cycle, 2.0 cycles per line, read latency 4), its mutants
