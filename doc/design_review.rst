@@ -221,7 +221,17 @@ reviewed against the budgets, the limits and the first full pass
        trials beside its first two passes, detailed routing took 212
        minutes at 39.4 GB and the flow 352 minutes to GDS. The ECO's
        route step reruns the router over the whole block, about 50
-       minutes a pass at eight threads and 40 GB (eco-route)
+       minutes a pass at eight threads and 40 GB (eco-route). ``make
+       signoff`` now runs both revisions side by side and their detailed
+       routes in turn on one lock (``ROUTE_LOCK``). The router's memory
+       grows through its first pass, from 3.8 GB after track assignment
+       to 34 GB at its end; read from ``/proc`` 37 minutes into
+       route-grtleaf's first pass, 9.2 of its 15.1 GB resident lay in the
+       allocator's per-thread arenas of 64 MB and 3.6 GB in the main heap.
+       Whether a smaller arena count (``MALLOC_ARENA_MAX``) or another
+       allocator lowers the peak without changing the routes was not
+       tried. The final revision has 32% more cells, and at the base's
+       rate its route would need about 52 GB of the machine's 47 GB
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
