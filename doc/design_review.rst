@@ -225,7 +225,7 @@ reviewed against the budgets, the limits and the first full pass
        signoff`` now runs both revisions side by side and their detailed
        routes in turn on one lock (``ROUTE_LOCK``). The router's memory
        grows through its first pass, from 3.8 GB after track assignment
-       to 34 GB at its end; read from ``/proc`` 37 minutes into
+       to 34 GB at its end; read from ``/proc`` about five minutes into
        route-grtleaf's first pass, 9.2 of its 15.1 GB resident lay in the
        allocator's per-thread arenas of 64 MB and 3.6 GB in the main heap.
        Whether a smaller arena count (``MALLOC_ARENA_MAX``) or another
