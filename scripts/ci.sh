@@ -48,19 +48,51 @@ verdict build/ci/final-function.signoff.log \
   bash -c 'make final-check-cases && make final-check-base-cases && make final-bench' &
 final_job=$!
 
+# A step in the background; its status goes to build/ci/NAME.rc
+background() {
+  local name=$1
+  shift
+  echo "=== $name: $* (in the background)"
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.rc" ) &
+}
+
+collect() {
+  local name=$1
+  local status=1
+  [ -s "build/ci/$name.rc" ] && status=$(cat "build/ci/$name.rc")
+  record "$name" "$status"
+}
+
 step cases make check-cases
 step floorplan-negative make check-floorplan-negative
 step place make ci-place NUM_CORES=8
-step place-negative make check-place-negative NUM_CORES=8
-step supply-pins-negative make supply-pins-negative
-step early verdict build/ci/early.signoff.log signoff run signoff/line_coverage.toml --early build/flow/results/asap7/line_coverage/base/3_place.odb --out build/signoff-early
-step four-state scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v
-# The negative run must fail in the simulation itself, on unknown outputs,
-# not earlier for another reason.
-step four-state-negative bash -c 'rm -f build/four_state/run.log; \
-  ! scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v +no_reset \
-  && grep -q "^FOUR_STATE FAIL$" build/four_state/run.log \
-  && grep -q "had an unknown control output" build/four_state/run.log'
+
+# The checks on the placed database run side by side. The four-state
+# check and its negative run share a work folder, so they run in turn.
+rm -f build/ci/*.rc
+background place-negative make check-place-negative NUM_CORES=8
+background supply-pins-negative make supply-pins-negative
+background early verdict build/ci/early.signoff.log signoff run signoff/line_coverage.toml --early build/flow/results/asap7/line_coverage/base/3_place.odb --out build/signoff-early
+four_state() {
+  scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v > build/ci/four-state.log 2>&1
+  echo $? > build/ci/four-state.rc
+  # The negative run must fail in the simulation itself, on unknown outputs,
+  # not earlier for another reason.
+  bash -c 'rm -f build/four_state/run.log; \
+    ! scripts/four_state.sh build/flow/results/asap7/line_coverage/base/1_2_yosys.v +no_reset \
+    && grep -q "^FOUR_STATE FAIL$" build/four_state/run.log \
+    && grep -q "had an unknown control output" build/four_state/run.log' > build/ci/four-state-negative.log 2>&1
+  echo $? > build/ci/four-state-negative.rc
+}
+echo "=== four-state, four-state-negative (in the background, in turn)"
+four_state &
+wait_list=$(jobs -p | grep -v -e "^$function_job\$" -e "^$final_job\$")
+for job in $wait_list; do
+  wait "$job"
+done
+for name in place-negative supply-pins-negative early four-state four-state-negative; do
+  collect "$name"
+done
 
 wait "$function_job"
 status=$?
