@@ -148,12 +148,12 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 A clean checkout runs `bash .ci/run` in about half an hour on this machine
 (synthesis and placement of the whole design, and beside them the bench,
 its coverage, its mutants and the final revision's bench), against an aim
-of 20 minutes. The last whole run, from a clean clone of commit 701fcdb
-in a bare environment (`env -i` with only `PATH` and an empty `HOME`) and
-beside a flow run at eight threads, printed `ci: 10 passed, 0 failed`
-after 37 minutes. The run before it, at commit 2078706 in the same bare
-environment, failed the four-state step on an unset `FLOW_HOME`, which
-the script now defaults.
+of 20 minutes; placement takes most of it. The checks on the placed
+database then run side by side. The last whole run, from a clean clone
+of commit 5052eb4 in a bare environment (`env -i` with only `PATH` and an
+empty `HOME`) and beside a detailed route at eight threads, printed
+`ci: 10 passed, 0 failed` after 35 minutes, 31 of them in synthesis and
+placement and 4 in the checks after it (11 when they ran in series).
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
