@@ -113,10 +113,10 @@ signoff-final: final-src
 
 # Start database of the final revision's frozen checks: the base revision's
 # floorplan, with its pins, built from the base revision's sign-off commit
-# in a work tree of its own, not from the current scripts. The commit is
-# tagged base-1.0 once the base revision is signed off; until then a run
-# names it (BASE_COMMIT=...).
-BASE_COMMIT ?= base-1.0
+# in a work tree of its own, not from the current scripts. That commit,
+# 2174201, is tagged base-1.0; the hash stands here since a clone may carry
+# the main branch without its tags.
+BASE_COMMIT ?= 2174201
 FINAL_START := build/final_start
 
 .PHONY: final-start
