@@ -10,7 +10,7 @@ rectangular lines) on one outline and one pin placement.
 
 ![Routed base revision](doc/images/routed.png)
 
-The picture is the routed base revision of run eco-capture in the
+The picture is the signed-off base revision (run route-grtleaf) in the
 746-row outline, with its signal wires: the bin array at the east end under
 its M5 to M7 routes, the line FIFO at the north-west, the setup store at
 the south-west and the block list in the middle, with pins on the north and
@@ -20,42 +20,45 @@ cells of grt-channel after global routing.
 
 ## Status
 
-The design is not signed off. The base revision's RTL is frozen at commit
-093fab2; the final revision is the patch in `eco/` on top of it.
+The base revision is signed off by the sign-off command: `SIGNOFF PASS`
+for `line_coverage` in `func` and `shift` at SS, TT and FF, at commit
+2174201, tagged `base-1.0`. One of the project's own scripts still fails
+on it: `make clock-skew` reads 125.1 ps of skew in `clk` against the 60 ps
+of the specification. The final revision is not routed or signed off, so
+the design as a whole, and release 1.0, are not signed off. The base
+revision's RTL is frozen at commit 093fab2; the final revision is the
+patch in `eco/` on top of it.
 
-**Base revision.** The latest whole run is eco-capture: `make signoff` in
-a clone of commit 0494fed into which the work folder of route-clone (a
-`make signoff` from a clean clone of commit d6ec248) was copied. Make's
-stamps, which hold the inputs' content, matched from synthesis to
-detailed routing, so the run took route-clone's routed database and ran
-the ECO stage, the final report, GDS, the whole `signoff run` in `func`
-and `shift` at every corner, and the project's layout scripts. It ends
-`SIGNOFF OPEN` with 26 groups passing and one open row: the clock slew of
-one register, `u_bins.u_read_port.cov_data[121]`, 106.0 ps at TT against
-60 ps, which the tree builder hung on a net of the tree's third level, 70
-um from its buffer. Setup (+2.6 ps at SS), hold (+4.4 ps at FF, short of
-the +5 ps aimed at), the port
-registers, data slew, DRC, routing, LVS, static drop, power, the
-gate-level, equivalence, bench, coverage and mutant checks pass. Of the
-project's scripts, scan shift, the SLVT share, the floorplan rules
-(utilization 47.1%, local density 69.8%) and the four-state check pass,
-and `make clock-skew` fails: `clk` spreads over 125.3 ps at SS against
-the 60 ps aimed at.
+**Base revision.** The signed-off run is route-grtleaf: `make
+signoff-base NUM_CORES=8 ROUTE_CORES=8 RECORD=--record` in a clone of
+commit c04b8ef into which the work folder of route-clone (a `make
+signoff` from a clean clone of commit d6ec248) was copied. Make's stamps,
+which hold the inputs' content, matched from synthesis to global routing,
+so the run began at the trunk stage, which gave the one register that
+the tree builder had hung on an upper tree net (`u_bins.u_read_port.cov_data[121]`,
+106 ps of clock slew before) a leaf of its own on the global route, with
+only the changed nets routed again. Detailed routing ended with no
+violation after seven passes (170 minutes, 38.4 GB), the routed ECO took
+setup from -64.6 to +2.3 ps with Vt swaps and seven slower clock buffers
+on capture branches, and the sign-off step ran at commit 2174201, which
+differs from c04b8ef only in records and the pending list. All 27
+groups pass: setup +2.3 ps at SS, hold +4.7 ps at FF (short of the +5 ps
+aimed at; the last endpoint has no cell left to slow), every clock pin
+within 60 ps of slew at TT, the port registers, data slew, DRC, routing,
+LVS, static drop, power, and the gate-level, equivalence, bench, coverage
+and mutant checks. Of the project's scripts, scan shift, the SLVT share
+(10.1%), the floorplan rules (utilization 47.1%, local density 69.8%),
+the four-state check and the views check pass, and `make clock-skew`
+fails at 125.1 ps. The base revision rebuilds from its commit with `make
+signoff` there (`make signoff-base` on later commits).
 
-An ECO step that moves such a register to the nearest leaf and routes
-the changed nets again was tried (eco-route): its router reworked the
-whole block in each pass, 49 minutes at eight threads for the first, and
-left 1,235 violations, so it was stopped and is not in the flow. Added in
-the tree stage, such a leaf changed the whole balance and left -43.8 ps
-at global route (grt-trunkleaf); added at the end of the balance stage,
-with every other cell locked, it left the tree and the balance as
-route-clone's but changed the global route stage's fresh route of the
-whole block, and setup at global route read -31.1 ps after repair against
-route-clone's -3.5 ps (route-trunk, stopped). The flow now adds it on the
-global route stage's database, with only the changed nets routed again
-(the trunk stage, commit c04b8ef); the run with it (route-grtleaf, from
-route-clone's global route) was in detailed routing when these figures
-were taken.
+The leaf on the global route is the third placing of that step: added in
+the tree stage it changed the whole balance and left -43.8 ps at global
+route (grt-trunkleaf), and added at the end of the balance stage it
+changed the global route stage's fresh route of the whole block and left
+-31.1 ps after repair against route-clone's -3.5 ps (route-trunk). An
+ECO that moved the register and routed again reworked the whole block in
+each router pass (eco-route).
 
 **Final revision.** Its patch passes the final and base cases, its bench
 (8 pixels per cycle, 2.0 cycles per line, read latency 4), its mutants
@@ -66,38 +69,41 @@ the 8% planned (`signoff/pending`, final-utilization), with the worst unit
 at -42.8 ps on ideal clocks (place-final-adders). Its whole flow
 (`make final-gds`) reached global route with setup met (+0.05 ps), no
 overflow, 61.5% utilization and 78.9% in the densest window against 75%
-(grt-final). It has not been detailed-routed or signed off, and no tag or
-release has been made.
+(grt-final; grt-final-balance repeated it on a later flow). It has not
+been detailed-routed or signed off: one detailed route of the base
+revision peaks at 38.4 GB of the machine's 47 GB, and the final
+revision's, with 32% more cells, may need more than the machine has
+(design review, DR-11). No `v1.0` tag or release has been made.
 
-Open, each in `signoff/pending` with its figure: the one clock pin's slew,
-the skew of `clk`, the final revision's utilization and local density,
-and the mutant that survives in both revisions.
+Open, each in `signoff/pending` with its figure: the skew of `clk`, the
+final revision's utilization and local density, and the mutant that
+survives in both revisions; and the final revision's route and sign-off.
 
 | Target | Specification | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.6 ps at SS, met at TT and FF | eco-capture, `signoff` | +0.05 ps at SS on the global route's parasitics | grt-final |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.3 ps at SS, met at TT and FF | route-grtleaf, `signoff` | +0.05 ps at SS on the global route's parasitics | grt-final |
 | Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps (placed, ideal clock) | place-leaves | worst unit -42.8 ps | place-final-adders |
-| Register clock | 5 ns | met | eco-capture, `signoff` | \- | |
-| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.4 ps at FF, the worst of both modes and every corner; 4,201 hold cells | eco-capture, `signoff`, `make hold-cells` | +14.0 ps at FF on the global route's parasitics; 5,180 hold cells | grt-final |
-| Port registers | within 5% of the period of the mean arrival | within 25.9 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | eco-capture, `signoff` clocks | \- | |
-| Clock skew of `clk` | 60 ps at SS | 125.3 ps (413.3 to 538.6 ps), extracted | eco-capture, `make clock-skew` | \- | |
-| Clock slew | 60 ps | 106.0 ps at TT at one of 13,382 clock pins, the rest within 60 ps | eco-capture, `signoff` clocks | \- | |
-| Pin slew | 320 ps | met at every pin | eco-capture, `signoff` electrical | \- | |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,657 placed and routed | eco-capture, `signoff` size | 121,913 after synthesis, 137,463 at global route | synth-final-trial, grt-final |
+| Register clock | 5 ns | met | route-grtleaf, `signoff` | \- | |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.7 ps at FF, the worst of both modes and every corner; 4,201 hold cells | route-grtleaf, `signoff`, `make hold-cells` | +14.0 ps at FF on the global route's parasitics; 5,180 hold cells | grt-final |
+| Port registers | within 5% of the period of the mean arrival | within 25.4 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | route-grtleaf, `signoff` clocks | \- | |
+| Clock skew of `clk` | 60 ps at SS | 125.1 ps (412.0 to 537.1 ps), extracted: not met | route-grtleaf, `make clock-skew` | \- | |
+| Clock slew | 60 ps | 55.7 ps at TT, the worst of 13,382 clock pins | route-grtleaf, `signoff` clocks | \- | |
+| Pin slew | 320 ps | met at every pin, the worst 304.6 ps at SS | route-grtleaf, `signoff` electrical | \- | |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,658 placed and routed | route-grtleaf, `signoff` size | 121,913 after synthesis, 137,463 at global route | synth-final-trial, grt-final |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 | 8 | |
-| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | eco-capture, `signoff` bench | 8 | `make final-bench` |
-| `cycles_per_line` | at most 2.0 | 2.000 | eco-capture, `signoff` bench | 2.0 | `make final-bench` |
-| `read_latency_cycles` | at most 4 | 4 | eco-capture, `signoff` bench | 4 | `make final-bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | eco-capture, `signoff` mutants | 30 of 30, 19 of 20 | final-verify |
-| Coverage | 90% of lines and branches | 100%, 100% | eco-capture, `signoff` coverage | 100%, 100% | final-verify |
-| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | eco-capture | the same outline and pins | frozen |
-| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | eco-capture, `make floorplan-final` | 61.5% at global route (57.3% placed) | grt-final, place-final-adders |
-| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | eco-capture, `make floorplan-final` | 78.9% at (81, 151) um at global route | grt-final |
-| SLVT share | at most 25% of cells | 10.0% | eco-capture, `make vt-share` | 10.6% at global route | grt-final |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | eco-capture, `make scan-shift` | \- | |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-clone, eco-capture | no overflow at global route | grt-final |
-| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | eco-capture, `signoff` ir | \- | |
-| Power | from the workload | 109.5 mW at TT | eco-capture, `signoff` power | \- | |
+| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | route-grtleaf, `signoff` bench | 8 | `make final-bench` |
+| `cycles_per_line` | at most 2.0 | 2.000 | route-grtleaf, `signoff` bench | 2.0 | `make final-bench` |
+| `read_latency_cycles` | at most 4 | 4 | route-grtleaf, `signoff` bench | 4 | `make final-bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | route-grtleaf, `signoff` mutants | 30 of 30, 19 of 20 | final-verify |
+| Coverage | 90% of lines and branches | 100%, 100% | route-grtleaf, `signoff` coverage | 100%, 100% | final-verify |
+| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-grtleaf | the same outline and pins | frozen |
+| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | route-grtleaf, `make floorplan-final` | 61.5% at global route (57.3% placed) | grt-final, place-final-adders |
+| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | route-grtleaf, `make floorplan-final` | 78.9% at (81, 151) um at global route | grt-final |
+| SLVT share | at most 25% of cells | 10.1% | route-grtleaf, `make vt-share` | 10.6% at global route | grt-final |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-grtleaf, `make scan-shift` | \- | |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-grtleaf | no overflow at global route | grt-final |
+| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | route-grtleaf, `signoff` ir | \- | |
+| Power | from the workload | 109.5 mW at TT | route-grtleaf, `signoff` power | \- | |
 
 ## Layout of the repository
 
