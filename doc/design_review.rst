@@ -269,7 +269,9 @@ reviewed against the budgets, the limits and the first full pass
        cloned gates and a 14 ps margin route-clone reads +14.0 ps at
        global route with 4,201 hold cells (389 um2), and -5.7 ps at FF
        extracted after routing: routing took 19.7 ps. The routed hold
-       step then read +4.4 ps
+       step then read +4.4 ps. On route-grtleaf (the signed-off base)
+       the routed ECO started at -5.4 ps at FF and its hold step ended
+       at +4.7 ps, with the same 4,201 hold cells
    * - DR-14
      - 52% of the 31,894 um2 free core is 16,585 um2. With the base at
        48% (15,309 um2), 8% more logic leaves 51 um2 of room, while the
@@ -303,5 +305,6 @@ reviewed against the budgets, the limits and the first full pass
        +5.0 ps at FF, and the sign-off run +3.4 ps. On route-clone and
        eco-capture both read +4.4 ps at one endpoint
        (``u_fine.g_edge[1].u_edge.sub_b[20]``) whose path has no cell
-       left to slow. A delay cell there needs the ECO's route step, which
+       left to slow, and route-grtleaf, the signed-off base, +4.7 ps at
+       the same endpoint. A delay cell there needs the ECO's route step, which
        is not in the flow (eco-route), so the +5 ps is not reached

@@ -78,26 +78,24 @@ the block's own clock insertion, and the ``clk`` and ``reg_clk`` pins carry
 it as minimum and maximum clock tree paths over every register and SRAM
 clock pin. The port budgets count from the mean arrival at the block's
 flops, so a neighbour's registers on these interfaces should be clocked at
-the block's clock pin arrival plus that mean. Both come from the database
-of run route-leaves, rising edge, in ps; its views are the last that were
-built. On eco-capture, the latest routed base revision, sign-off reads
-the mean at the flops of ``clk`` as 417.0, 317.5 and 262.7 ps at SS, TT
-and FF, and of ``reg_clk`` as 119.3, 87.3 and 69.5 ps.
+the block's clock pin arrival plus that mean. Both come from the signed-off
+base revision (run route-grtleaf, commit 2174201): the model figures from
+its views check, the means from its sign-off, rising edge, in ps.
 
 ======  ==============  ==============  ==============  ==================
 Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
         model           the model       at the flops    at the flops
 ======  ==============  ==============  ==============  ==================
-SS      302.5 to 552.8  98.3 to 126.2   439.1           120.4
-TT      231.6 to 442.2  73.7 to 92.5    329.8           88.1
-FF      190.7 to 381.7  59.7 to 73.6    268.8           70.1
+SS      331.5 to 486.0  98.0 to 124.6   416.9           119.2
+TT      264.6 to 389.7  73.5 to 91.2    317.4           87.3
+FF      218.9 to 333.9  59.6 to 72.5    262.6           69.5
 ======  ==============  ==============  ==============  ==================
 
 The model figures carry no derate. The means are those of the sign-off
 timing, with the 5% OCV derate, midway between early and late arrival.
 With propagated clocks at the chip level OpenSTA applies the model's arcs
-as written. With ideal clocks it takes the insertion out of them, so
-``cov_data[0]`` reads 604.9 ps after ``clk`` at SS propagated and 52.1 ps
+as written. With ideal clocks it takes the insertion out of them, so in
+the views of run route-leaves ``cov_data[0]`` reads 604.9 ps after ``clk`` at SS propagated and 52.1 ps
 ideal, and chip timing with the models is only meaningful once the chip's
 tree is built.
 
@@ -105,9 +103,9 @@ The routed hold step aims at +5 ps at FF rather than zero, because flat
 timing at the chip level is expected to read hold inside a block 4 to 6 ps
 worse than the block alone. Sign-off measured hold on route-leaves at
 +4.2 ps at FF, +13.3 ps at TT and +22.4 ps at SS in ``func``, and on
-eco-capture, the latest routed base revision, at +4.4 ps at FF, +10.4 ps
-at TT and +15.0 ps at SS, so flat chip timing may read hold inside the
-block at FF anywhere from +0.4 ps to a miss of 1.6 ps. The models show only the
+the signed-off base revision (route-grtleaf) at +4.7 ps at FF, +13.2 ps
+at TT and +21.3 ps at SS, so flat chip timing may read hold inside the
+block at FF anywhere from +0.7 ps to a miss of 1.3 ps. The models show only the
 port arcs, so the chip must time hold inside the block flat at FF, with
 the netlist, its SPEF and the block's SDC.
 
