@@ -50,7 +50,9 @@ and mutant checks. Of the project's scripts, scan shift, the SLVT share
 (10.1%), the floorplan rules (utilization 47.1%, local density 69.8%),
 the four-state check and the views check pass, and `make clock-skew`
 fails at 125.1 ps. The base revision rebuilds from its commit with `make
-signoff` there (`make signoff-base` on later commits).
+signoff-base`: a clean checkout runs the same stages on inputs of the same
+content, since make's stamps matched from synthesis to global routing,
+but such a clean rebuild has not been run.
 
 The leaf on the global route is the third placing of that step: added in
 the tree stage it changed the whole balance and left -43.8 ps at global
