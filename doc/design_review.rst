@@ -244,8 +244,10 @@ reviewed against the budgets, the limits and the first full pass
        the M9 supply pins of both revisions.
      - The final revision's sign-off run with that start, and the supply
        pin comparison failing once on a moved strap. ``make final-start``
-       builds the start database in a work tree of ``BASE_COMMIT`` (the
-       tag ``base-1.0``, not yet set), and the final revision's
+       builds the start database in a work tree of ``BASE_COMMIT``
+       (2174201, tagged ``base-1.0``); built there from a clean work tree
+       at four threads, it is byte for byte the floorplan database of the
+       signed-off run (route-grtleaf), and the final revision's
        configuration holds ``ports``, ``pins``, ``pin_order`` and
        ``outline`` to it. ``scripts/check_supply_pins.py`` passes route-
        balance's floorplan against its final database (28 shapes on each
