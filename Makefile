@@ -43,17 +43,22 @@ ci:
 # Each revision's chain runs beside the other, in its own work folder, and
 # the two detailed routes take turns on one lock (ROUTE_LOCK). The final
 # revision's stages before routing take FINAL_CORES threads, so that they
-# share the machine with the base revision's route. Each chain's output is
-# in build/signoff_base.log and build/signoff_final.log; the supply pins of
+# share the machine with the base revision's route, and its detailed route
+# takes FINAL_ROUTE_CORES: while it runs, the base revision either waits
+# on the lock or has only its ECO, sign-off and views left, which run one
+# thread most of the time. Both counts are pinned, since a route's result
+# depends on its thread count. Each chain's output is in
+# build/signoff_base.log and build/signoff_final.log; the supply pins of
 # both final databases are compared once both chains have ended.
 FINAL_CORES ?= 6
+FINAL_ROUTE_CORES ?= 12
 SIGNOFF_LOCK := $(abspath build)/route.lock
 signoff:
 	@mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base ROUTE_LOCK=$(SIGNOFF_LOCK) > build/signoff_base.log 2>&1 & base=$$!; \
 	sleep 60; \
-	$(MAKE) --no-print-directory signoff-final ROUTE_LOCK=$(SIGNOFF_LOCK) NUM_CORES=$(FINAL_CORES) \
+	$(MAKE) --no-print-directory signoff-final ROUTE_LOCK=$(SIGNOFF_LOCK) NUM_CORES=$(FINAL_CORES) ROUTE_CORES=$(FINAL_ROUTE_CORES) \
 	  > build/signoff_final.log 2>&1 & final=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
