@@ -231,7 +231,12 @@ reviewed against the budgets, the limits and the first full pass
        Whether a smaller arena count (``MALLOC_ARENA_MAX``) or another
        allocator lowers the peak without changing the routes was not
        tried. The final revision has 32% more cells, and at the base's
-       rate its route would need about 52 GB of the machine's 47 GB
+       rate its route would need about 52 GB of the machine's 47 GB.
+       Measured on route-final at twelve threads: 42.3 GB at the end of
+       the first pass (55 minutes, 44,070 violations) and 45.2 GB in the
+       second (71 minutes, 5,614 violations), 45.7 GB resident, so it fits
+       only just; the run was stopped in its third pass, so its whole
+       peak and wall time are not known.
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch

@@ -71,11 +71,17 @@ the 8% planned (`signoff/pending`, final-utilization), with the worst unit
 at -42.8 ps on ideal clocks (place-final-adders). Its whole flow
 (`make final-gds`) reached global route with setup met (+0.05 ps), no
 overflow, 61.5% utilization and 78.9% in the densest window against 75%
-(grt-final; grt-final-balance repeated it on a later flow). It has not
-been detailed-routed or signed off: one detailed route of the base
-revision peaks at 38.4 GB of the machine's 47 GB, and the final
-revision's, with 32% more cells, may need more than the machine has
-(design review, DR-11). No `v1.0` tag or release has been made.
+(grt-final; grt-final-balance and route-final repeated it on later
+flows). It has not been detailed-routed to the end or signed off.
+route-final (`make signoff-final NUM_CORES=6 ROUTE_CORES=12` from a
+clean clone of commit 7186035) was stopped in the router's third pass:
+its first two passes took 55 and 71 minutes at twelve threads and left
+44,070 and 5,614 violations, and the router peaked at 45.2 GB (45.7 GB
+resident) of
+the machine's 47 GB, against 38.4 GB for the base revision's route, so
+that route fits only just, and needs about four hours by an estimate
+from its first passes (design review, DR-11). No `v1.0` tag or
+release has been made.
 
 Open, each in `signoff/pending` with its figure: the skew of `clk`, the
 final revision's utilization and local density, and the mutant that
@@ -139,7 +145,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
 | `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`), the final database and GDS; `make eco-route` (delay cells, stronger drivers and registers moved off the tree's upper nets with an incremental route, `flow/eco_route.tcl`) is not in the chain |
-| `make signoff` | From a clean checkout, both revisions side by side (`signoff-base` and `signoff-final`, output in `build/signoff_base.log` and `build/signoff_final.log`), their detailed routes one at a time on a lock, then the supply pin check of both |
+| `make signoff` | From a clean checkout, both revisions side by side (`signoff-base` and `signoff-final`, output in `build/signoff_base.log` and `build/signoff_final.log`), their detailed routes one at a time on a lock (the final revision's at `FINAL_ROUTE_CORES` threads, 12, its earlier stages at `FINAL_CORES`, 6), then the supply pin check of both |
 | `make signoff-base` | The base revision: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make signoff-final` | The final revision in `build/flow_final`: the flow to GDS, its start database (`make final-start`), the whole `signoff` run of `line_coverage_final`, the layout scripts against its 52% target, the four-state check and the views in `build/views_final` |
 | `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract, netlist, SPEF, timing models at SS, TT and FF, plain SDC for `func` and `shift` (`VIEWS_DB` and `VIEWS_DIR` select another database and folder) |
