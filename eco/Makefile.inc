@@ -84,12 +84,12 @@ FINAL_LAYOUT_DB := $(FINAL_FLOW)/results/asap7/line_coverage/base/6_final.odb
 
 .PHONY: final-place
 final-place: final-src
-	$(MAKE) --no-print-directory place check-floorplan FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
+	$(MAKE) --no-print-directory place check-floorplan $(FINAL_ARGS)
 
 # The whole flow of the final revision to GDS in the same work folder
 .PHONY: final-gds
 final-gds: final-src
-	$(MAKE) --no-print-directory gds FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
+	$(MAKE) --no-print-directory gds $(FINAL_ARGS)
 
 # Whole sign-off of the final revision (make signoff runs it beside the base
 # revision's): its flow to GDS and picture, the frozen start database, the
@@ -97,7 +97,14 @@ final-gds: final-src
 # utilization target, the four-state check of its netlist and its views.
 # Every step runs however the others end, and the target fails if any did.
 FINAL_UTILIZATION_TARGET := 52
-FINAL_ARGS = FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)"
+# Global-route adjustments of the final revision (flow/route_layers.tcl).
+# With the platform's flat 0.25, its global route left M2 at 50.3% and M4
+# to M7 at 10 to 30% (grt-final), and the detailed route's first pass found
+# 44,070 violations, 25,000 of them on M2 (11,760 end-of-line keep-outs),
+# and took 55 minutes; the second took 71 (route-final). M2 carries the
+# cells' pin access; fewer global routes on it leave that room.
+FINAL_ROUTE_LAYER_ADJUST ?= M2:0.5,M3:0.35,M4-M7:0.15
+FINAL_ARGS = FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)" FLOW_ARGS=ROUTE_LAYER_ADJUST=$(FINAL_ROUTE_LAYER_ADJUST)
 
 .PHONY: signoff-final
 signoff-final: final-src

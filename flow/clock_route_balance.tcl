@@ -27,6 +27,7 @@ source $::env(BLOCK_ROOT)/flow/clock_balance.tcl
 set ::balance_mode grt
 set ::balance_prefix clkgrt
 set_propagated_clock [all_clocks]
+source $::env(BLOCK_ROOT)/flow/route_layers.tcl
 global_route -congestion_iterations 30
 balance_clocks
 check_placement -verbose

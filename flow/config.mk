@@ -97,6 +97,11 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global-route adjustments per layer over the platform's flat 0.25, from the
+# clock tree's global route on (flow/route_layers.tcl). Empty keeps the
+# platform's values; the final revision sets its own (eco/Makefile.inc).
+export ROUTE_LAYER_ADJUST ?=
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/route_layers.tcl
 # The router met its last violation by the seventh pass (route-base); passes
 # beyond twenty do not converge and only cost time.
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -14,6 +14,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
 # Layers and adjustments of the flow's global route
 source $::env(FASTROUTE_TCL)
+source $::env(BLOCK_ROOT)/flow/route_layers.tcl
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_ROOT)/flow/final_rc.tcl
 foreach corner {slow fast} {

@@ -15,6 +15,7 @@ utl::set_metrics_stage "grt_trunk__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_global.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
+source $::env(BLOCK_ROOT)/flow/route_layers.tcl
 source $::env(BLOCK_ROOT)/flow/clock_trunk.tcl
 
 set_placement_padding -global \
