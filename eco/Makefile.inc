@@ -104,7 +104,11 @@ FINAL_UTILIZATION_TARGET := 52
 # and took 55 minutes; the second took 71 (route-final). M2 carries the
 # cells' pin access; fewer global routes on it leave that room.
 FINAL_ROUTE_LAYER_ADJUST ?= M2:0.5,M3:0.35,M4-M7:0.15
-FINAL_ARGS = FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)" FLOW_ARGS=ROUTE_LAYER_ADJUST=$(FINAL_ROUTE_LAYER_ADJUST)
+# The routed ECO step ends its ECO stage (flow/Makefile.inc, ECO_ROUTE): on
+# route-final2 the Vt steps left hold at -14.0 ps at FF on four scan
+# inputs, 20 data pins over the slew limit and one leaf buffer's 18
+# registers over the clock slew limit.
+FINAL_ARGS = FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)" FLOW_ARGS=ROUTE_LAYER_ADJUST=$(FINAL_ROUTE_LAYER_ADJUST) ECO_ROUTE=1
 
 .PHONY: signoff-final
 signoff-final: final-src

@@ -5,6 +5,8 @@
 # among clock buffers, moves to the nearest leaf net when its clock slew is
 # over the limit (route-clone: u_bins.u_read_port.cov_data[121], 70 um from
 # its driver, 106 ps at TT against 60 ps).
+# A leaf buffer whose registers are over the clock slew limit moves to
+# their centre.
 # All of these change nets or footprints, so the changed nets are routed
 # again incrementally, the rest of the wiring stays. Reads 5_4_eco_hold.odb
 # and its extraction 5_4_eco_route_in.spef, writes 5_4_eco_route.odb.
@@ -149,6 +151,50 @@ foreach net [$block getNets] {
   }
 }
 
+# Leaf buffers whose registers see more than the clock slew limit at the
+# slow corner move to the centre of those registers. On route-final2's
+# database, clkbuf_3_3_0_clkgate_clone_net_94 drove its 18 registers from
+# 25 um to their left and 20 um above them, and the registers saw up to
+# 63.4 ps at TT (65.9 ps at SS).
+set leaf_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set other 0
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]] \
+        && ![[$inst getMaster] isBlock]} {
+      lappend registers $inst
+      set worst [expr {max($worst, [get_property [sta::find_pin [$inst getName]/CLK] slew_max])}]
+    } else {
+      incr other
+    }
+  }
+  if {$other > 0 || [llength $registers] == 0 || $worst <= $clock_slew_limit} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach inst $registers {
+    set box [$inst getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $registers]
+  lappend leaf_moves [list [$driver getInst] [expr {$sx / $count}] [expr {$sy / $count}] $worst $count]
+}
+
 global_route -start_incremental
 remove_fillers
 
@@ -234,6 +280,22 @@ foreach move $clock_moves {
     [[$iterm getInst] getName] $slew [$from getName] [$to getName] $distance]
 }
 route_line "clock        [llength $clock_moves] registers moved from upper tree nets to a leaf"
+
+foreach move $leaf_moves {
+  lassign $move inst x y slew count
+  lassign [$inst getLocation] old_x old_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  route_line [format "  leaf %s %.0f ps at the slow corner: from (%.1f, %.1f) to the centre of its %d registers (%.1f, %.1f) um" \
+    [$inst getName] $slew [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] $count \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+route_line "leaf         [llength $leaf_moves] leaf buffers moved to their registers"
 
 detailed_placement
 foreach inst $locked {
