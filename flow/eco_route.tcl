@@ -50,14 +50,21 @@ route_summary "before route ECO"
 # Hold endpoints, read before any edit
 # A delay cell goes in only where setup keeps the guard, sized from the
 # hold that is missing.
-set hold_pins {}
+# The path ends are read out first: a setup query on a pin starts a new
+# search, which frees the hold search's path ends (a later read of one
+# crashed the session).
+set hold_ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $hold_target] {
-  set pin [get_property $path endpoint]
+  lappend hold_ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+set hold_pins {}
+foreach end $hold_ends {
+  lassign $end pin slack
   if {[get_property $pin is_port]} {
     continue
   }
-  set missing [expr {$hold_target - [get_property $path slack]}]
+  set missing [expr {$hold_target - $slack}]
   set setup [get_property $pin slack_max]
   lappend hold_pins [list $pin $missing $setup]
 }
