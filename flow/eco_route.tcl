@@ -215,6 +215,7 @@ foreach inst [$block getInsts] {
 }
 
 set touched {}
+set edited {}
 set added 0
 foreach entry $hold_pins {
   lassign $entry pin missing setup
@@ -229,6 +230,7 @@ foreach entry $hold_pins {
   set cell [odb::dbInst_create $block $master "hold_eco_$added"]
   $cell setLocation [lindex $location 0] [lindex $location 1]
   $cell setPlacementStatus PLACED
+  lappend edited $cell
   set delayed [odb::dbNet_create $block "hold_eco_net_$added"]
   $iterm disconnect
   [$cell findITerm A] connect $net
@@ -269,6 +271,7 @@ foreach entry $slew_cells {
   }
   $inst swapMaster $master
   $inst setPlacementStatus PLACED
+  lappend edited $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       lappend touched [$iterm getNet]
@@ -293,6 +296,7 @@ foreach move $leaf_moves {
   lassign [$inst getLocation] old_x old_y
   $inst setPlacementStatus PLACED
   $inst setLocation $x $y
+  lappend edited $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       lappend touched [$iterm getNet]
@@ -316,6 +320,32 @@ if {[info exists ::env(ECO_ROUTE_TRIAL)]} {
   exit
 }
 
+# The cells beside an edited cell keep their wires only if their pins
+# keep an access point: on route-final2's database the router stopped
+# with DRT-1231 on a register's scan-enable pin whose net was not edited.
+# So the nets of every cell within 2 um of an edited cell are routed again
+# too.
+set margin 2000
+foreach cell $edited {
+  set box [$cell getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend touched $net
+      }
+    }
+  }
+}
+
 # Wires of every net whose pins changed or moved are routed again.
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]
@@ -323,9 +353,27 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy $wire
   }
 }
+route_line "route        [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
-detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
+# A pin left without an access point stops the router (DRT-1231): its
+# net's wire is dropped too and the route runs again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "the ECO's detailed route stopped: $message"
+  }
+  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "the ECO's detailed route stopped: $message"
+  }
+  route_line "route        $pin_name has no access point: its net's wire dropped, route again"
+  global_route -start_incremental
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
