@@ -356,23 +356,37 @@ foreach net [lsort -unique $touched] {
 route_line "route        [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
-# A pin left without an access point stops the router (DRT-1231): its
-# net's wire is dropped too and the route runs again, three times at most.
+# A pin left without an access point stops the router (DRT-1231). The
+# error names the pin only in the log, so the pins are read from this
+# step's log; their nets' wires are dropped and the route runs again,
+# three times at most.
+set route_log $::env(LOG_DIR)/5_4_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $route_log]} {
     error "the ECO's detailed route stopped: $message"
   }
-  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "the ECO's detailed route stopped: $message"
-  }
-  route_line "route        $pin_name has no access point: its net's wire dropped, route again"
+  set log [open $route_log]
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} [read $log]]]
+  close $log
+  set dropped 0
   global_route -start_incremental
-  odb::dbWire_destroy [[$iterm getNet] getWire]
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin_name
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    route_line "route        $pin_name has no access point: its net's wire dropped"
+    incr dropped
+  }
   global_route -end_incremental
+  if {$dropped == 0} {
+    error "the ECO's detailed route stopped: $message, and no routed net was found for its pins"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
