@@ -236,7 +236,14 @@ reviewed against the budgets, the limits and the first full pass
        the first pass (55 minutes, 44,070 violations) and 45.2 GB in the
        second (71 minutes, 5,614 violations), 45.7 GB resident, so it fits
        only just; the run was stopped in its third pass, so its whole
-       peak and wall time are not known.
+       peak and wall time are not known. On route-final2, with the final
+       revision's own global-route adjustments and on a machine that ran
+       the same stages about twice as fast, the route ended with no
+       violation after eight passes in 65 minutes at twelve threads
+       (36,052 violations after the first), peaking at 45.3 GB; the
+       final revision took 156 minutes from synthesis to its routed
+       database. A whole ``make signoff`` on that machine has not been
+       timed.
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch

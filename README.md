@@ -8,15 +8,16 @@ bins that the fragment stage reads. The block is hardened flat on ASAP7 at
 1.06 GHz with 21 SRAM macros, in a base revision and a final revision (adding
 rectangular lines) on one outline and one pin placement.
 
-![Routed base revision](doc/images/routed.png)
+![Routed final revision](doc/images/final.png)
 
-The picture is the signed-off base revision (run route-grtleaf) in the
-746-row outline, with its signal wires: the bin array at the east end under
-its M5 to M7 routes, the line FIFO at the north-west, the setup store at
-the south-west and the block list in the middle, with pins on the north and
-west edges (drawn by `flow/layout_image.tcl`). The final revision has not
-been routed yet, so it has no picture. `doc/images/placed.png` shows the
-cells of grt-channel after global routing.
+The picture is the final revision after detailed routing (run
+route-final2, before its routed ECO step) in the frozen 746-row outline,
+with its signal wires: the bin array at the east end under its M5 to M7
+routes, the line FIFO at the north-west, the setup store at the
+south-west and the block list in the middle, with pins on the north and
+west edges (drawn by `flow/layout_image.tcl`). `doc/images/routed.png`
+shows the signed-off base revision (route-grtleaf) and
+`doc/images/placed.png` the cells of grt-channel after global routing.
 
 ## Status
 
@@ -24,10 +25,15 @@ The base revision is signed off by the sign-off command: `SIGNOFF PASS`
 for `line_coverage` in `func` and `shift` at SS, TT and FF, at commit
 2174201, tagged `base-1.0`. One of the project's own scripts still fails
 on it: `make clock-skew` reads 125.1 ps of skew in `clk` against the 60 ps
-of the specification. The final revision is not routed or signed off, so
-the design as a whole, and release 1.0, are not signed off. The base
-revision's RTL is frozen at commit 093fab2; the final revision is the
-patch in `eco/` on top of it.
+of the specification. The final revision is routed with no violation but
+not signed off: its sign-off run (route-final2) ends `SIGNOFF FAIL` on
+hold at FF (-14.0 ps at four scan inputs), clock slew at TT (63.4 ps at
+nine pins of one leaf) and data slew (339.7 ps at SS at two pins, 329 ps
+at FF at 18), and the routed ECO step that is to mend them has not yet
+finished a route. So the design as a whole, and release 1.0, are not
+signed off, and no `v1.0` tag has been made. The base revision's RTL is
+frozen at commit 093fab2; the final revision is the patch in `eco/` on
+top of it.
 
 **Base revision.** The signed-off run is route-grtleaf: `make
 signoff-base NUM_CORES=8 ROUTE_CORES=8 RECORD=--record` in a clone of
@@ -68,36 +74,48 @@ each router pass (eco-route).
 branches). It places at 57.3% utilization against its target of 52%,
 because its specified arithmetic adds 27% of standard-cell area against
 the 8% planned (`signoff/pending`, final-utilization), with the worst unit
-at -42.8 ps on ideal clocks (place-final-adders). Its whole flow
-(`make final-gds`) reached global route with setup met (+0.05 ps), no
-overflow, 61.5% utilization and 78.9% in the densest window against 75%
-(grt-final; grt-final-balance and route-final repeated it on later
-flows). It has not been detailed-routed to the end or signed off.
-route-final (`make signoff-final NUM_CORES=6 ROUTE_CORES=12` from a
-clean clone of commit 7186035) was stopped in the router's third pass:
-its first two passes took 55 and 71 minutes at twelve threads and left
-44,070 and 5,614 violations, and the router peaked at 45.2 GB (45.7 GB
-resident) of
-the machine's 47 GB, against 38.4 GB for the base revision's route, so
-that route fits only just, and needs about four hours by an estimate
-from its first passes (design review, DR-11). No `v1.0` tag or
-release has been made.
+at -42.8 ps on ideal clocks (place-final-adders). With the platform's
+flat global-route adjustments its first detailed route (route-final)
+found 44,070 violations after its first pass, 25,000 of them on M2, and
+was stopped in its third. The final revision now routes globally with
+its own per-layer adjustments (M2 0.5, M3 0.35, M4 to M7 0.15, from the
+clock tree's global route on): route-final2, `make signoff-final
+NUM_CORES=6 ROUTE_CORES=12` from a clean clone of commit 0b673b8, cut M2's
+global-route demand by a quarter, had no overflow and setup met at
+global route (+0.005 ps), and its detailed route ended with no violation
+after eight passes in 65 minutes at twelve threads (36,052 violations
+after the first), peaking at 45.3 GB of the machine's 47 GB; 156 minutes
+from synthesis to the routed database. The ECO stage's Vt steps then
+took setup at SS to +2.2 ps and hold at FF to -14.0 ps, and the whole
+`signoff run` of `line_coverage_final` passed 25 groups, among them
+setup, DRC, routing, LVS, the frozen outline and pins, IR drop, power,
+gate-level, equivalence, bench, coverage and mutants, and failed four:
+slack (hold), clocks (clock slew), electrical (data slew) and record
+(no row yet in `runs/signoff.csv`). The routed ECO step
+(`flow/eco_route.tcl`: six delay cells, five stronger drivers and the
+leaf buffer moved to its registers) is now the end of the final
+revision's ECO stage; on route-final2's database its router stopped
+twice with DRT-1231 on a scan-enable pin whose net it had not edited.
+Its utilization and local density on the routed database have not been
+measured (the layout scripts of route-final2 were stopped); at global
+route grt-final read 61.5% and 78.9% in the densest window against 75%.
 
 Open, each in `signoff/pending` with its figure: the skew of `clk`, the
-final revision's utilization and local density, and the mutant that
-survives in both revisions; and the final revision's route and sign-off.
+final revision's utilization and local density, the final revision's
+hold, clock slew and data slew, and the mutant that survives in both
+revisions.
 
 | Target | Specification | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.3 ps at SS, met at TT and FF | route-grtleaf, `signoff` | +0.05 ps at SS on the global route's parasitics | grt-final |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.3 ps at SS, met at TT and FF | route-grtleaf, `signoff` | +2.2 ps at SS after the ECO stage's Vt steps | route-final2, `signoff` |
 | Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps (placed, ideal clock) | place-leaves | worst unit -42.8 ps | place-final-adders |
-| Register clock | 5 ns | met | route-grtleaf, `signoff` | \- | |
-| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.7 ps at FF, the worst of both modes and every corner; 4,201 hold cells | route-grtleaf, `signoff`, `make hold-cells` | +14.0 ps at FF on the global route's parasitics; 5,180 hold cells | grt-final |
-| Port registers | within 5% of the period of the mean arrival | within 25.4 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | route-grtleaf, `signoff` clocks | \- | |
+| Register clock | 5 ns | met | route-grtleaf, `signoff` | met | route-final2, `signoff` |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.7 ps at FF, the worst of both modes and every corner; 4,201 hold cells | route-grtleaf, `signoff`, `make hold-cells` | -14.0 ps at FF at 4 scan inputs: not met | route-final2, `signoff` |
+| Port registers | within 5% of the period of the mean arrival | within 25.4 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | route-grtleaf, `signoff` clocks | met | route-final2, `signoff` clocks |
 | Clock skew of `clk` | 60 ps at SS | 125.1 ps (412.0 to 537.1 ps), extracted: not met | route-grtleaf, `make clock-skew` | \- | |
-| Clock slew | 60 ps | 55.7 ps at TT, the worst of 13,382 clock pins | route-grtleaf, `signoff` clocks | \- | |
-| Pin slew | 320 ps | met at every pin, the worst 304.6 ps at SS | route-grtleaf, `signoff` electrical | \- | |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,658 placed and routed | route-grtleaf, `signoff` size | 121,913 after synthesis, 137,463 at global route | synth-final-trial, grt-final |
+| Clock slew | 60 ps | 55.7 ps at TT, the worst of 13,382 clock pins | route-grtleaf, `signoff` clocks | 63.4 ps at TT at 9 of 16,830 clock pins, all on one leaf: not met | route-final2, `signoff` clocks |
+| Pin slew | 320 ps | met at every pin, the worst 304.6 ps at SS | route-grtleaf, `signoff` electrical | 339.7 ps at SS at 2 pins, 329 ps at FF at 18: not met | route-final2, `signoff` electrical |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,658 placed and routed | route-grtleaf, `signoff` size | 121,913 after synthesis, 137,664 routed | synth-final-trial, route-final2 |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 | 8 | |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | route-grtleaf, `signoff` bench | 8 | `make final-bench` |
 | `cycles_per_line` | at most 2.0 | 2.000 | route-grtleaf, `signoff` bench | 2.0 | `make final-bench` |
@@ -108,10 +126,10 @@ survives in both revisions; and the final revision's route and sign-off.
 | Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | route-grtleaf, `make floorplan-final` | 61.5% at global route (57.3% placed) | grt-final, place-final-adders |
 | Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | route-grtleaf, `make floorplan-final` | 78.9% at (81, 151) um at global route | grt-final |
 | SLVT share | at most 25% of cells | 10.1% | route-grtleaf, `make vt-share` | 10.6% at global route | grt-final |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-grtleaf, `make scan-shift` | \- | |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-grtleaf | no overflow at global route | grt-final |
-| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | route-grtleaf, `signoff` ir | \- | |
-| Power | from the workload | 109.5 mW at TT | route-grtleaf, `signoff` power | \- | |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-grtleaf, `make scan-shift` | 15 x 1,115 or 1,116 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-final2, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-grtleaf | no overflow; no router violation; `signoff` routing and DRC clean | route-final2 |
+| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | route-grtleaf, `signoff` ir | passes | route-final2, `signoff` ir |
+| Power | from the workload | 109.5 mW at TT | route-grtleaf, `signoff` power | 113.8 mW at TT | route-final2, `signoff` power |
 
 ## Layout of the repository
 
