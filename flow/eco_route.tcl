@@ -308,6 +308,12 @@ foreach move $leaf_moves {
 }
 route_line "leaf         [llength $leaf_moves] leaf buffers moved to their registers"
 
+# A new or resized cell abutting a locked one can leave that one's pin
+# without an access point (DRT-1231 on route-final2's ECO), so the edited
+# cells keep a site free on each side.
+foreach cell $edited {
+  dpl::set_padding_inst $cell 1 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -376,6 +382,18 @@ for {set attempt 1} {1} {incr attempt} {
   foreach line $pins {
     regexp {Pin (\S+) does not} $line -> pin_name
     set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm ne "NULL"} {
+      set box [[$iterm getInst] getBBox]
+      foreach cell $edited {
+        set other [$cell getBBox]
+        set distance [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax])) \
+          + max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+        if {$distance < 5000} {
+          route_line [format "route        %s is %.2f um from the edited cell %s (%s)" $pin_name \
+            [expr {$distance / 1000.0}] [$cell getName] [[$cell getMaster] getName]]
+        }
+      }
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
       continue
     }
