@@ -30,7 +30,7 @@ not signed off: its sign-off run (route-final2) ends `SIGNOFF FAIL` on
 hold at FF (-14.0 ps at four scan inputs), clock slew at TT (63.4 ps at
 nine pins of one leaf) and data slew (339.7 ps at SS at two pins, 329 ps
 at FF at 18), and the routed ECO step that is to mend them has not yet
-finished a route. So the design as a whole, and release 1.0, are not
+finished a route (its router stops with DRT-1231). So the design as a whole, and release 1.0, are not
 signed off, and no `v1.0` tag has been made. The base revision's RTL is
 frozen at commit 093fab2; the final revision is the patch in `eco/` on
 top of it.
@@ -95,7 +95,9 @@ slack (hold), clocks (clock slew), electrical (data slew) and record
 (`flow/eco_route.tcl`: six delay cells, five stronger drivers and the
 leaf buffer moved to its registers) is now the end of the final
 revision's ECO stage; on route-final2's database its router stopped
-twice with DRT-1231 on a scan-enable pin whose net it had not edited.
+each time with DRT-1231 on the scan-enable pin of one register 5 um or
+more from any edit, also with that pin's net routed again and the edited
+cells padded, and the cause was not found (runs record, route-final2).
 Its utilization and local density on the routed database have not been
 measured (the layout scripts of route-final2 were stopped); at global
 route grt-final read 61.5% and 78.9% in the densest window against 75%.
