@@ -19,7 +19,8 @@ load_design [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "5_3_fillcel
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_ROOT)/flow/final_rc.tcl
 
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+# The second round, after the routed ECO (ECO_APPEND), adds to the report
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt [expr {[info exists ::env(ECO_APPEND)] ? "a" : "w"}]]
 
 proc eco_line {text} {
   puts $text

@@ -7,9 +7,10 @@
 # its driver, 106 ps at TT against 60 ps).
 # A leaf buffer whose registers are over the clock slew limit moves to
 # their centre.
-# All of these change nets or footprints, so the changed nets are routed
-# again incrementally, the rest of the wiring stays. Reads 5_4_eco_hold.odb
-# and its extraction 5_4_eco_route_in.spef, writes 5_4_eco_route.odb.
+# All of these change nets or footprints. The changed nets get a new global
+# route; then every wire is dropped and the guides kept, for a detailed
+# route of the whole block (flow/eco_reroute.tcl). Reads 5_4_eco_hold.odb
+# and its extraction 5_4_eco_route_in.spef, writes 5_4_eco_edit.odb.
 
 utl::set_metrics_stage "eco_route__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -308,9 +309,9 @@ foreach move $leaf_moves {
 }
 route_line "leaf         [llength $leaf_moves] leaf buffers moved to their registers"
 
-# A new or resized cell abutting a locked one can leave that one's pin
-# without an access point (DRT-1231 on route-final2's ECO), so the edited
-# cells keep a site free on each side.
+# The edited cells keep a site free on each side, so that no pin of a
+# locked neighbour loses its access. This was added against DRT-1231 on
+# route-final2's ECO, which it did not cure; it stays as a guard.
 foreach cell $edited {
   dpl::set_padding_inst $cell 1 1
 }
@@ -326,104 +327,38 @@ if {[info exists ::env(ECO_ROUTE_TRIAL)]} {
   exit
 }
 
-# The cells beside an edited cell keep their wires only if their pins
-# keep an access point: on route-final2's database the router stopped
-# with DRT-1231 on a register's scan-enable pin whose net was not edited.
-# So the nets of every cell within 2 um of an edited cell are routed again
-# too.
-set margin 2000
-foreach cell $edited {
-  set box [$cell getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend touched $net
-      }
-    }
-  }
-}
-
-# Wires of every net whose pins changed or moved are routed again.
+# Wires of every net whose pins changed or moved get a new global route,
+# which gives them guides.
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-route_line "route        [llength [lsort -unique $touched]] nets routed again"
+route_line "route        [llength [lsort -unique $touched]] nets given a new global route"
 global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
-# A pin left without an access point stops the router (DRT-1231). The
-# error names the pin only in the log, so the pins are read from this
-# step's log; their nets' wires are dropped and the route runs again,
-# three times at most.
-set route_log $::env(LOG_DIR)/5_4_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report} message]} {
-    break
+
+# Then every signal and clock wire is dropped, and the guides stay: the
+# detailed route runs again on the whole block, in a session of its own
+# (flow/eco_reroute.tcl). An incremental detailed route on route-final2's
+# database stopped about ten minutes in with DRT-1231 on the scan-enable
+# pin of u_bins.gen_pair[0].entry[0], 5 um or more from any edit, in each
+# of four runs, also with that pin's net and the nets of every cell within
+# 2 um of an edit routed again. The router reworks the whole block in an
+# incremental route anyway (eco-route on the base revision: 49 minutes for
+# its first pass), so a route from the guides costs little more than one.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
   }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $route_log]} {
-    error "the ECO's detailed route stopped: $message"
-  }
-  set log [open $route_log]
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} [read $log]]]
-  close $log
-  set dropped 0
-  global_route -start_incremental
-  foreach line $pins {
-    regexp {Pin (\S+) does not} $line -> pin_name
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    if {$iterm ne "NULL"} {
-      set box [[$iterm getInst] getBBox]
-      foreach cell $edited {
-        set other [$cell getBBox]
-        set distance [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax])) \
-          + max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
-        if {$distance < 5000} {
-          route_line [format "route        %s is %.2f um from the edited cell %s (%s)" $pin_name \
-            [expr {$distance / 1000.0}] [$cell getName] [[$cell getMaster] getName]]
-        }
-      }
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    route_line "route        $pin_name has no access point: its net's wire dropped"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr dropped
   }
-  global_route -end_incremental
-  if {$dropped == 0} {
-    error "the ECO's detailed route stopped: $message, and no routed net was found for its pins"
-  }
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# The router's last report must be empty: a violation left is a failure.
-if {![file exists $drc_report]} {
-  error "no violation report from the ECO's detailed route"
-}
-set drc_file [open $drc_report]
-set left [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
-route_line "route        $left violations left by the ECO's detailed route"
-if {$left > 0} {
-  error "the ECO's detailed route left $left violations ($drc_report)"
-}
-
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
+route_line "route        $dropped wires dropped, guides kept, for a detailed route of the whole block"
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_edit.sdc
