@@ -242,8 +242,10 @@ reviewed against the budgets, the limits and the first full pass
        violation after eight passes in 65 minutes at twelve threads
        (36,052 violations after the first), peaking at 45.3 GB; the
        final revision took 156 minutes from synthesis to its routed
-       database. A whole ``make signoff`` on that machine has not been
-       timed.
+       database. Its ECO stage, which routes the whole block again after
+       its edits, took 82 minutes, 66 of them in that route at twelve
+       threads and 45.6 GB (eco-final). A whole ``make signoff`` on that
+       machine has not been timed.
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
@@ -321,4 +323,12 @@ reviewed against the budgets, the limits and the first full pass
        (``u_fine.g_edge[1].u_edge.sub_b[20]``) whose path has no cell
        left to slow, and route-grtleaf, the signed-off base, +4.7 ps at
        the same endpoint. A delay cell there needs the ECO's route step, which
-       is not in the flow (eco-route), so the +5 ps is not reached
+       is not in the base revision's chain (eco-route), so the +5 ps is
+       not reached there. The final revision's ECO stage has that step:
+       its delay cells took hold at FF from -14.0 ps to +3.9 ps after the
+       whole-block route and the second Vt round, and sign-off read
+       +3.5 ps at ``u_fine.g_edge[1].u_edge.sub_value[2][4]``; in its
+       last round the Vt hold step slowed no cell on the three endpoints
+       still under +5 ps. The delay cells are
+       placed before that route, so what the route moves after them is
+       left to the Vt step (eco-final).

@@ -91,6 +91,23 @@ TT      264.6 to 389.7  73.5 to 91.2    317.4           87.3
 FF      218.9 to 333.9  59.6 to 72.5    262.6           69.5
 ======  ==============  ==============  ==============  ==================
 
+The final revision's tree is its own (run eco-final, flow of commit
+5bcb720), with the model figures from its views check and the means from
+its sign-off:
+
+======  ==============  ==============  ==============  ==================
+Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
+        model           the model       at the flops    at the flops
+======  ==============  ==============  ==============  ==================
+SS      348.8 to 504.4  110.9 to 124.2  448.7           135.9
+TT      270.8 to 406.9  84.3 to 92.8    340.9           99.8
+FF      224.8 to 353.4  68.8 to 76.6    281.7           80.0
+======  ==============  ==============  ==============  ==================
+
+So a chip that takes the final revision in place of the base one sees
+``clk`` about 19 to 32 ps later at the flops and must rebalance its
+neighbours' registers on these interfaces.
+
 The model figures carry no derate. The means are those of the sign-off
 timing, with the 5% OCV derate, midway between early and late arrival.
 With propagated clocks at the chip level OpenSTA applies the model's arcs
@@ -105,7 +122,10 @@ worse than the block alone. Sign-off measured hold on route-leaves at
 +4.2 ps at FF, +13.3 ps at TT and +22.4 ps at SS in ``func``, and on
 the signed-off base revision (route-grtleaf) at +4.7 ps at FF, +13.2 ps
 at TT and +21.3 ps at SS, so flat chip timing may read hold inside the
-block at FF anywhere from +0.7 ps to a miss of 1.3 ps. The models show only the
+block at FF anywhere from +0.7 ps to a miss of 1.3 ps. The final
+revision's sign-off (eco-final) read +3.5 ps at FF, +8.4 ps at TT and
++6.9 ps at SS, so flat chip timing may read it at FF anywhere from
+a miss of 0.5 ps to a miss of 2.5 ps. The models show only the
 port arcs, so the chip must time hold inside the block flat at FF, with
 the netlist, its SPEF and the block's SDC.
 

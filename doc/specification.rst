@@ -560,13 +560,23 @@ is added at FF. On route-clone this took the last four endpoints from
 failing paths in ``u_fine.g_edge[1]`` were launched at 482 ps and
 captured at 383 ps, two branches of one unit 100 ps apart. Second, the
 cells of hold paths under +5 ps at FF move to a slower Vt. Neither step
-changes a footprint or a wire. A third step with new cells and an
-incremental route (``make eco-route``: a delay cell ahead of a hold
-endpoint still under +5 ps where setup keeps 30 ps, a stronger driver for
-a net still over 300 ps, and a register moved off the tree's upper nets)
-is not in the chain to GDS: its router reworked the whole block in every
-pass, 49 minutes at eight threads for the first, and left 1,235
-violations (eco-route).
+changes a footprint or a wire. In the final revision (``ECO_ROUTE=1``)
+a third step follows with new cells (``flow/eco_route.tcl``): a delay
+cell ahead of a hold endpoint still under +5 ps at FF where setup keeps
+30 ps, a stronger driver for a net still over 300 ps, a register moved
+off the tree's upper nets, and a leaf buffer whose registers are over the
+clock slew limit moved to their centre. The changed nets get a new global
+route, every signal and clock wire is then dropped and the whole block is
+routed again from its guides in a session of its own
+(``flow/eco_reroute.tcl``), and the first two steps run again on the new
+wiring's extraction. An incremental detailed route was tried first: on
+the base revision its router reworked the whole block in every pass, 49
+minutes at eight threads for the first, and left 1,235 violations
+(eco-route), and on the final revision it stopped with DRT-1231 on a pin
+5 um or more from any edit in each of four runs (route-final2). The
+route from the guides took 66 minutes at twelve threads and ended with
+no violation (eco-final). The base revision's chain leaves the third
+step out.
 
 The tree builder can hang a register on a net of the tree's upper levels,
 among its buffers and far from their driver (route-clone:

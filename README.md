@@ -10,30 +10,42 @@ rectangular lines) on one outline and one pin placement.
 
 ![Routed final revision](doc/images/final.png)
 
-The picture is the final revision after detailed routing (run
-route-final2, before its routed ECO step) in the frozen 746-row outline,
-with its signal wires: the bin array at the east end under its M5 to M7
-routes, the line FIFO at the north-west, the setup store at the
-south-west and the block list in the middle, with pins on the north and
-west edges (drawn by `flow/layout_image.tcl`). `doc/images/routed.png`
-shows the signed-off base revision (route-grtleaf) and
-`doc/images/placed.png` the cells of grt-channel after global routing.
+The picture is the signed-off final revision after its ECO stage (run
+eco-final) in the frozen 746-row outline, with its signal wires: the bin
+array at the east end under its M5 to M7 routes, the line FIFO at the
+north-west, the setup store at the south-west and the block list in the
+middle, with pins on the north and west edges (drawn by
+`flow/layout_image.tcl`). `doc/images/routed.png` shows the signed-off
+base revision (route-grtleaf) and `doc/images/placed.png` the cells of
+grt-channel after global routing.
 
 ## Status
 
-The base revision is signed off by the sign-off command: `SIGNOFF PASS`
-for `line_coverage` in `func` and `shift` at SS, TT and FF, at commit
-2174201, tagged `base-1.0`. One of the project's own scripts still fails
-on it: `make clock-skew` reads 125.1 ps of skew in `clk` against the 60 ps
-of the specification. The final revision is routed with no violation but
-not signed off: its sign-off run (route-final2) ends `SIGNOFF FAIL` on
-hold at FF (-14.0 ps at four scan inputs), clock slew at TT (63.4 ps at
-nine pins of one leaf) and data slew (339.7 ps at SS at two pins, 329 ps
-at FF at 18), and the routed ECO step that is to mend them has not yet
-finished a route (its router stops with DRT-1231). So the design as a whole, and release 1.0, are not
-signed off, and no `v1.0` tag has been made. The base revision's RTL is
-frozen at commit 093fab2; the final revision is the patch in `eco/` on
-top of it.
+Both revisions are signed off by the sign-off command, `SIGNOFF PASS` in
+`func` and `shift` at SS, TT and FF:
+
+- the base revision, `line_coverage`, at commit 2174201, tagged
+  `base-1.0` (run route-grtleaf);
+- the final revision, `line_coverage_final`, on the flow of commit
+  5bcb720 (run eco-final: route-final2's routed database, then the ECO
+  stage of that commit), with its figures in `runs/signoff.csv`.
+
+Release 1.0 is not made and no `v1.0` tag exists, because:
+
+- a `make signoff` of both revisions from one clean checkout has not been
+  run, so its wall time is not known (the final revision alone took 156
+  minutes to its routed database and 82 for its ECO stage);
+- three of the project's own scripts fail (`signoff/pending`): `make
+  clock-skew` reads 125.1 ps (base) and 148.6 ps (final) of skew in
+  `clk` against the 60 ps of the specification, and the final revision
+  reads 61.6% utilization against its 52% target and 78.9% in its
+  densest 10 um window against 75%;
+- hold at FF ends at +4.7 ps (base) and +3.5 ps (final), short of the
+  +5 ps aimed at: the routed hold step found no cell left to slow on the
+  last endpoints.
+
+The base revision's RTL is frozen at commit 093fab2; the final revision
+is the patch in `eco/` on top of it.
 
 **Base revision.** The signed-off run is route-grtleaf: `make
 signoff-base NUM_CORES=8 ROUTE_CORES=8 RECORD=--record` in a clone of
@@ -71,53 +83,52 @@ each router pass (eco-route).
 **Final revision.** Its patch passes the final and base cases, its bench
 (8 pixels per cycle, 2.0 cycles per line, read latency 4), its mutants
 (30 of 30, and 19 of 20 in control logic) and coverage (100% of lines and
-branches). It places at 57.3% utilization against its target of 52%,
-because its specified arithmetic adds 27% of standard-cell area against
-the 8% planned (`signoff/pending`, final-utilization), with the worst unit
-at -42.8 ps on ideal clocks (place-final-adders). With the platform's
+branches). Its specified arithmetic adds 27% of standard-cell area
+against the 8% planned, so it places at 57.3% utilization against its
+target of 52% (`signoff/pending`, final-utilization). With the platform's
 flat global-route adjustments its first detailed route (route-final)
-found 44,070 violations after its first pass, 25,000 of them on M2, and
-was stopped in its third. The final revision now routes globally with
+found 44,070 violations after its first pass, 25,000 of them on M2. With
 its own per-layer adjustments (M2 0.5, M3 0.35, M4 to M7 0.15, from the
-clock tree's global route on): route-final2, `make signoff-final
-NUM_CORES=6 ROUTE_CORES=12` from a clean clone of commit 0b673b8, cut M2's
-global-route demand by a quarter, had no overflow and setup met at
-global route (+0.005 ps), and its detailed route ended with no violation
-after eight passes in 65 minutes at twelve threads (36,052 violations
-after the first), peaking at 45.3 GB of the machine's 47 GB; 156 minutes
-from synthesis to the routed database. The ECO stage's Vt steps then
-took setup at SS to +2.2 ps and hold at FF to -14.0 ps, and the whole
-`signoff run` of `line_coverage_final` passed 25 groups, among them
-setup, DRC, routing, LVS, the frozen outline and pins, IR drop, power,
-gate-level, equivalence, bench, coverage and mutants, and failed four:
-slack (hold), clocks (clock slew), electrical (data slew) and record
-(no row yet in `runs/signoff.csv`). The routed ECO step
-(`flow/eco_route.tcl`: six delay cells, five stronger drivers and the
-leaf buffer moved to its registers) is now the end of the final
-revision's ECO stage; on route-final2's database its router stopped
-each time with DRT-1231 on the scan-enable pin of one register 5 um or
-more from any edit, also with that pin's net routed again and the edited
-cells padded, and the cause was not found (runs record, route-final2).
-Its utilization and local density on the routed database have not been
-measured (the layout scripts of route-final2 were stopped); at global
-route grt-final read 61.5% and 78.9% in the densest window against 75%.
+clock tree's global route on), route-final2 (`make signoff-final
+NUM_CORES=6 ROUTE_CORES=12` from a clean clone of commit 0b673b8) had no
+global-route overflow, setup +0.005 ps at global route, and a detailed
+route with no violation after eight passes in 65 minutes at twelve
+threads (45.3 GB peak); 156 minutes from synthesis to the routed
+database. Its Vt-only ECO left hold at FF at -14.0 ps, clock slew at
+63.4 ps on one leaf and data slew at 339.7 ps.
+
+The ECO stage of commit 5bcb720 (run eco-final) then adds six delay
+cells, five stronger drivers and the leaf buffer moved to the centre of
+its registers (`flow/eco_route.tcl`), drops every wire and routes the
+whole block again from its global-route guides in a session of its own
+(`flow/eco_reroute.tcl`: no violation after seven passes, 66 minutes at
+twelve threads, 45.6 GB), and runs the Vt steps a second time on the new
+wiring's extraction. An incremental detailed route had stopped with
+DRT-1231 on a pin far from any edit in each of four runs. The whole
+stage took 82 minutes. Its sign-off passes all 28 groups that apply:
+setup +4.4 ps at SS, hold +3.5 ps at FF, clock slew 55.0 ps at TT, data
+slew 310.1 ps at FF, DRC, routing, LVS, the frozen outline and pins, IR
+drop, power, gate-level, equivalence, bench, coverage and mutants. Of
+the project's scripts on that database, scan shift, the SLVT share
+(10.6%), the four-state check and the views check pass; `make
+clock-skew` (148.6 ps at SS) and the floorplan check (utilization 61.6%,
+local density 78.9%) fail.
 
 Open, each in `signoff/pending` with its figure: the skew of `clk`, the
-final revision's utilization and local density, the final revision's
-hold, clock slew and data slew, and the mutant that survives in both
-revisions.
+final revision's utilization and local density, and the mutant that
+survives in both revisions.
 
 | Target | Specification | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.3 ps at SS, met at TT and FF | route-grtleaf, `signoff` | +2.2 ps at SS after the ECO stage's Vt steps | route-final2, `signoff` |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.3 ps at SS, met at TT and FF | route-grtleaf, `signoff` | setup slack +4.4 ps at SS, met at TT and FF | eco-final, `signoff` |
 | Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps (placed, ideal clock) | place-leaves | worst unit -42.8 ps | place-final-adders |
-| Register clock | 5 ns | met | route-grtleaf, `signoff` | met | route-final2, `signoff` |
-| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.7 ps at FF, the worst of both modes and every corner; 4,201 hold cells | route-grtleaf, `signoff`, `make hold-cells` | -14.0 ps at FF at 4 scan inputs: not met | route-final2, `signoff` |
-| Port registers | within 5% of the period of the mean arrival | within 25.4 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | route-grtleaf, `signoff` clocks | met | route-final2, `signoff` clocks |
-| Clock skew of `clk` | 60 ps at SS | 125.1 ps (412.0 to 537.1 ps), extracted: not met | route-grtleaf, `make clock-skew` | \- | |
-| Clock slew | 60 ps | 55.7 ps at TT, the worst of 13,382 clock pins | route-grtleaf, `signoff` clocks | 63.4 ps at TT at 9 of 16,830 clock pins, all on one leaf: not met | route-final2, `signoff` clocks |
-| Pin slew | 320 ps | met at every pin, the worst 304.6 ps at SS | route-grtleaf, `signoff` electrical | 339.7 ps at SS at 2 pins, 329 ps at FF at 18: not met | route-final2, `signoff` electrical |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,658 placed and routed | route-grtleaf, `signoff` size | 121,913 after synthesis, 137,664 routed | synth-final-trial, route-final2 |
+| Register clock | 5 ns | met | route-grtleaf, `signoff` | met | eco-final, `signoff` |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.7 ps at FF, the worst of both modes and every corner; 4,201 hold cells | route-grtleaf, `signoff`, `make hold-cells` | +3.5 ps at FF, the worst of both modes and every corner | eco-final, `signoff` |
+| Port registers | within 5% of the period of the mean arrival | within 25.4 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | route-grtleaf, `signoff` | within 35.0 ps of the mean at SS in `func`, met at every corner | eco-final, `signoff` clocks |
+| Clock skew of `clk` | 60 ps at SS | 125.1 ps (412.0 to 537.1 ps), extracted: not met | route-grtleaf, `make clock-skew` | 148.6 ps (407.0 to 555.6 ps), extracted: not met | eco-final, `make clock-skew` |
+| Clock slew | 60 ps | 55.7 ps at TT, the worst of 13,382 clock pins | route-grtleaf, `signoff` clocks | 55.0 ps at TT, the worst of 16,830 clock pins | eco-final, `signoff` clocks |
+| Pin slew | 320 ps | met at every pin, the worst 304.6 ps at SS | route-grtleaf, `signoff` electrical | met at every pin, the worst 310.1 ps at FF | eco-final, `signoff` electrical |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,658 placed and routed | route-grtleaf, `signoff` size | 135,921 after synthesis, 138,487 placed and routed | eco-final, `signoff` size |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 | 8 | |
 | `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | route-grtleaf, `signoff` bench | 8 | `make final-bench` |
 | `cycles_per_line` | at most 2.0 | 2.000 | route-grtleaf, `signoff` bench | 2.0 | `make final-bench` |
@@ -125,13 +136,13 @@ revisions.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | route-grtleaf, `signoff` mutants | 30 of 30, 19 of 20 | final-verify |
 | Coverage | 90% of lines and branches | 100%, 100% | route-grtleaf, `signoff` coverage | 100%, 100% | final-verify |
 | Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-grtleaf | the same outline and pins | frozen |
-| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | route-grtleaf, `make floorplan-final` | 61.5% at global route (57.3% placed) | grt-final, place-final-adders |
-| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | route-grtleaf, `make floorplan-final` | 78.9% at (81, 151) um at global route | grt-final |
-| SLVT share | at most 25% of cells | 10.1% | route-grtleaf, `make vt-share` | 10.6% at global route | grt-final |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-grtleaf, `make scan-shift` | 15 x 1,115 or 1,116 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-final2, `make scan-shift` |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-grtleaf | no overflow; no router violation; `signoff` routing and DRC clean | route-final2 |
-| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | route-grtleaf, `signoff` ir | passes | route-final2, `signoff` ir |
-| Power | from the workload | 109.5 mW at TT | route-grtleaf, `signoff` power | 113.8 mW at TT | route-final2, `signoff` power |
+| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | route-grtleaf, `make floorplan-final` | 61.6% (19,646 um2 over 31,894 um2): not met | eco-final, `make floorplan-final` |
+| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | route-grtleaf, `make floorplan-final` | 78.9% at (81, 151) um: not met | eco-final, `make floorplan-final` |
+| SLVT share | at most 25% of cells | 10.1% | route-grtleaf, `make vt-share` | 10.6% | eco-final, `make vt-share` |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-grtleaf, `make scan-shift` | 15 x 1,115 or 1,116 flops on `clk`, 83 on `reg_clk`; shift simulation passes | eco-final, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-grtleaf | no overflow; no router violation; `signoff` routing and DRC clean | route-final2, eco-final |
+| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | route-grtleaf, `signoff` ir | 0.82% on VDD, 1.10% on VSS | eco-final, `signoff` ir |
+| Power | from the workload | 109.5 mW at TT | route-grtleaf, `signoff` power | 113.8 mW at TT | eco-final, `signoff` power |
 
 ## Layout of the repository
 
@@ -164,7 +175,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`), the final database and GDS; `make eco-route` (delay cells, stronger drivers and registers moved off the tree's upper nets with an incremental route, `flow/eco_route.tcl`) is not in the chain |
+| `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`), the final database and GDS; for the final revision (`ECO_ROUTE=1`) the ECO stage then adds delay cells, stronger drivers and leaf buffers moved to their registers (`flow/eco_route.tcl`), routes the whole block again from its global-route guides (`flow/eco_reroute.tcl`) and runs the Vt steps a second time on the new wiring; the base revision's chain leaves that out |
 | `make signoff` | From a clean checkout, both revisions side by side (`signoff-base` and `signoff-final`, output in `build/signoff_base.log` and `build/signoff_final.log`), their detailed routes one at a time on a lock (the final revision's at `FINAL_ROUTE_CORES` threads, 12, its earlier stages at `FINAL_CORES`, 6), then the supply pin check of both |
 | `make signoff-base` | The base revision: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make signoff-final` | The final revision in `build/flow_final`: the flow to GDS, its start database (`make final-start`), the whole `signoff` run of `line_coverage_final`, the layout scripts against its 52% target, the four-state check and the views in `build/views_final` |
