@@ -28,7 +28,10 @@ Both revisions are signed off by the sign-off command, `SIGNOFF PASS` in
   `base-1.0` (run route-grtleaf);
 - the final revision, `line_coverage_final`, on the flow of commit
   5bcb720 (run eco-final: route-final2's routed database, then the ECO
-  stage of that commit), with its figures in `runs/signoff.csv`.
+  stage of that commit), with its figures in `runs/signoff.csv`. Make's
+  content stamps matched route-final2's stages up to the routed
+  database, which came from a clean clone of commit 0b673b8; a clean
+  rebuild of the final revision at one commit has not been run.
 
 Release 1.0 is not made and no `v1.0` tag exists, because:
 
