@@ -70,10 +70,15 @@ LVS, static drop, power, and the gate-level, equivalence, bench, coverage
 and mutant checks. Of the project's scripts, scan shift, the SLVT share
 (10.1%), the floorplan rules (utilization 47.1%, local density 69.8%),
 the four-state check and the views check pass, and `make clock-skew`
-fails at 125.1 ps. The base revision rebuilds from its commit with `make
-signoff-base`: a clean checkout runs the same stages on inputs of the same
-content, since make's stamps matched from synthesis to global routing,
-but such a clean rebuild has not been run.
+fails at 125.1 ps. A clean rebuild from the tag (base-rebuild: `make
+signoff-base NUM_CORES=8 ROUTE_CORES=8` in a clean clone of 2174201, 199
+minutes) gave every one of these figures again, and the supply pins of
+its database and the final revision's match (`make supply-pins`). Its
+sign-off ended `SIGNOFF FAIL` on the record check alone, because the
+`runs/signoff.csv` of commit 2174201 still held route-balance's figures;
+route-grtleaf's were committed after it, in e97d2c2, which changes no
+file of the base revision's flow, and a sign-off of the rebuilt database
+from a clone of e97d2c2 ended `SIGNOFF PASS`.
 
 The leaf on the global route is the third placing of that step: added in
 the tree stage it changed the whole balance and left -43.8 ps at global
