@@ -244,8 +244,13 @@ reviewed against the budgets, the limits and the first full pass
        final revision took 156 minutes from synthesis to its routed
        database. Its ECO stage, which routes the whole block again after
        its edits, took 82 minutes, 66 of them in that route at twelve
-       threads and 45.6 GB (eco-final). A whole ``make signoff`` on that
-       machine has not been timed.
+       threads and 45.6 GB (eco-final). On the same machine ``make
+       signoff-base`` alone took 199 minutes from a clean clone, 90 of
+       them in detailed route at eight threads and 39.0 GB
+       (base-rebuild). From these figures a whole ``make signoff``, with
+       the base revision's route first on the lock and the final
+       revision's two routes after it, needs about six hours; it has not
+       been timed.
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
