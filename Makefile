@@ -49,14 +49,18 @@ ci:
 # thread most of the time. Both counts are pinned, since a route's result
 # depends on its thread count. Each chain's output is in
 # build/signoff_base.log and build/signoff_final.log; the supply pins of
-# both final databases are compared once both chains have ended.
+# both final databases are compared once both chains have ended. The base
+# revision's chain takes BASE_CORES threads, its route included, which is
+# the count of its recorded run.
+BASE_CORES ?= 8
 FINAL_CORES ?= 6
 FINAL_ROUTE_CORES ?= 12
 SIGNOFF_LOCK := $(abspath build)/route.lock
 signoff:
 	@mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base ROUTE_LOCK=$(SIGNOFF_LOCK) > build/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-base ROUTE_LOCK=$(SIGNOFF_LOCK) NUM_CORES=$(BASE_CORES) ROUTE_CORES=$(BASE_CORES) \
+	  > build/signoff_base.log 2>&1 & base=$$!; \
 	sleep 60; \
 	$(MAKE) --no-print-directory signoff-final ROUTE_LOCK=$(SIGNOFF_LOCK) NUM_CORES=$(FINAL_CORES) ROUTE_CORES=$(FINAL_ROUTE_CORES) \
 	  > build/signoff_final.log 2>&1 & final=$$!; \

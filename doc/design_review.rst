@@ -247,10 +247,15 @@ reviewed against the budgets, the limits and the first full pass
        threads and 45.6 GB (eco-final). On the same machine ``make
        signoff-base`` alone took 199 minutes from a clean clone, 90 of
        them in detailed route at eight threads and 39.0 GB
-       (base-rebuild). From these figures a whole ``make signoff``, with
-       the base revision's route first on the lock and the final
-       revision's two routes after it, needs about six hours; it has not
-       been timed.
+       (base-rebuild). A whole ``make signoff`` of both revisions from a clean clone
+       (release-1.0), with the base revision's route first on the lock
+       and the final revision's two routes after it, took 346
+       minutes: detailed routes of 73 minutes (base, eight threads,
+       39.0 GB) and 78 minutes (final, twelve threads, 43.2 GB), the
+       final revision's whole-block ECO route 59 minutes (45.6 GB). The
+       machine's memory in use peaked at 65.4 GB, 17.2 GB of it in swap,
+       while the base revision's sign-off ran beside the final
+       revision's first detailed route.
    * - DR-12
      - The final revision's frozen start was the base's database after
        pin placement from the same make run, so an edit to the pin pitch
@@ -271,8 +276,10 @@ reviewed against the budgets, the limits and the first full pass
        ``outline`` to it. ``scripts/check_supply_pins.py`` passes route-
        balance's floorplan against its final database (28 shapes on each
        supply) and fails on one VDD strap moved 1 um (``make
-       supply-pins-negative``, in CI). The final revision's sign-off run
-       has not been made
+       supply-pins-negative``, in CI). The final revision's sign-off with
+       that start passes its ``frozen`` group, 4 of 4 items (eco-final,
+       release-1.0), and ``make supply-pins`` on release-1.0's two final
+       databases passes, 28 M9 pins on each supply in both.
    * - DR-13
      - Routing took about 27 ps of hold at FF on route-leaves (+20.0 ps at
        global route, -7.1 ps extracted), and the routed hold step, which

@@ -11,44 +11,56 @@ rectangular lines) on one outline and one pin placement.
 ![Routed final revision](doc/images/final.png)
 
 The picture is the signed-off final revision after its ECO stage (run
-eco-final) in the frozen 746-row outline, with its signal wires: the bin
+eco-final; release-1.0 drew it again byte for byte) in the frozen
+746-row outline, with its signal wires: the bin
 array at the east end under its M5 to M7 routes, the line FIFO at the
 north-west, the setup store at the south-west and the block list in the
 middle, with pins on the north and west edges (drawn by
 `flow/layout_image.tcl`). `doc/images/routed.png` shows the signed-off
-base revision (route-grtleaf) and `doc/images/placed.png` the cells of
+base revision (route-grtleaf, and release-1.0 byte for byte) and `doc/images/placed.png` the cells of
 grt-channel after global routing.
 
 ## Status
 
-Both revisions are signed off by the sign-off command, `SIGNOFF PASS` in
-`func` and `shift` at SS, TT and FF:
+Release 1.0 is commit a168675, tagged `v1.0`. A `make signoff
+NUM_CORES=8 ROUTE_CORES=8` in a clean clone of that commit (run
+release-1.0) built both revisions from the RTL to GDS and ran the
+sign-off command, the project's scripts and the hand-off views of each,
+in 346 minutes on this machine (15 cores, 47 GB), with 65.4 GB of memory
+in use at its peak, 17.2 GB of it in swap. The base revision's eight
+threads, given there on the command line, are now the default of `make
+signoff` (`BASE_CORES`). The sign-off command
+passed both revisions in `func` and `shift` at SS, TT and FF, each with
+the figures of its record in `runs/signoff.csv`:
 
-- the base revision, `line_coverage`, at commit 2174201, tagged
-  `base-1.0` (run route-grtleaf);
-- the final revision, `line_coverage_final`, on the flow of commit
-  5bcb720 (run eco-final: route-final2's routed database, then the ECO
-  stage of that commit), with its figures in `runs/signoff.csv`. Make's
-  content stamps matched route-final2's stages up to the routed
-  database, which came from a clean clone of commit 0b673b8; a clean
-  rebuild of the final revision at one commit has not been run.
+- the base revision: `SIGNOFF PASS line_coverage: 28 passed`;
+- the final revision: `SIGNOFF PASS line_coverage_final: 29 passed`.
 
-Release 1.0 is not made and no `v1.0` tag exists, because:
+The base revision's own sign-off commit is 2174201, tagged `base-1.0`
+(run route-grtleaf); release-1.0 and base-rebuild rebuilt it to the same
+figures.
 
-- a `make signoff` of both revisions from one clean checkout has not been
-  run, so its wall time is not known (the final revision alone took 156
-  minutes to its routed database and 82 for its ECO stage);
-- three of the project's own scripts fail (`signoff/pending`): `make
-  clock-skew` reads 125.1 ps (base) and 148.6 ps (final) of skew in
-  `clk` against the 60 ps of the specification, and the final revision
-  reads 61.6% utilization against its 52% target and 78.9% in its
-  densest 10 um window against 75%;
-- hold at FF ends at +4.7 ps (base) and +3.5 ps (final), short of the
-  +5 ps aimed at: the routed hold step found no cell left to slow on the
-  last endpoints.
+The design is not signed off against the whole specification. Three of
+the project's scripts fail, and each miss is a row of `signoff/pending`
+with its best figure and cause:
 
-The base revision's RTL is frozen at commit 093fab2; the final revision
-is the patch in `eco/` on top of it.
+- clock skew: `make clock-skew` reads 125.1 ps (base) and 148.6 ps
+  (final) in `clk` at SS against the 60 ps of the specification; gate
+  passes, delay passes on fresh global routes and leaf balance on the
+  global route were tried and recorded (`runs/runs.rst`); the ends of
+  the spread are ungated registers, and the present timing leans on it;
+- utilization of the final revision: 61.6% against its 52% target,
+  since its specified arithmetic adds 27% of standard-cell area;
+- local density of the final revision: 78.9% in its densest 10 um
+  window against 75%, which follows from that utilization.
+
+Hold at FF ends at +4.7 ps (base) and +3.5 ps (final), met but short of
+the +5 ps aimed at: the routed hold step found no cell left to slow on
+the last endpoints.
+
+The figures in the table below are release-1.0's unless a row names
+another run. The base revision's RTL is frozen at commit 093fab2; the
+final revision is the patch in `eco/` on top of it.
 
 **Base revision.** The signed-off run is route-grtleaf: `make
 signoff-base NUM_CORES=8 ROUTE_CORES=8 RECORD=--record` in a clone of
@@ -120,7 +132,10 @@ drop, power, gate-level, equivalence, bench, coverage and mutants. Of
 the project's scripts on that database, scan shift, the SLVT share
 (10.6%), the four-state check and the views check pass; `make
 clock-skew` (148.6 ps at SS) and the floorplan check (utilization 61.6%,
-local density 78.9%) fail.
+local density 78.9%) fail. Release-1.0 then rebuilt the final revision from a clean
+clone of one commit (a168675): its detailed route and its ECO stage
+repeated route-final2's and eco-final's pass for pass, and its sign-off
+read the same figures.
 
 Open, each in `signoff/pending` with its figure: the skew of `clk`, the
 final revision's utilization and local density, and the mutant that
@@ -128,29 +143,29 @@ survives in both revisions.
 
 | Target | Specification | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.3 ps at SS, met at TT and FF | route-grtleaf, `signoff` | setup slack +4.4 ps at SS, met at TT and FF | eco-final, `signoff` |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +2.3 ps at SS, met at TT and FF | release-1.0, `signoff` | setup slack +4.4 ps at SS, met at TT and FF | release-1.0, `signoff` |
 | Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps (placed, ideal clock) | place-leaves | worst unit -42.8 ps | place-final-adders |
-| Register clock | 5 ns | met | route-grtleaf, `signoff` | met | eco-final, `signoff` |
-| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.7 ps at FF, the worst of both modes and every corner; 4,201 hold cells | route-grtleaf, `signoff`, `make hold-cells` | +3.5 ps at FF, the worst of both modes and every corner | eco-final, `signoff` |
-| Port registers | within 5% of the period of the mean arrival | within 25.4 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | route-grtleaf, `signoff` | within 35.0 ps of the mean at SS in `func`, met at every corner | eco-final, `signoff` clocks |
-| Clock skew of `clk` | 60 ps at SS | 125.1 ps (412.0 to 537.1 ps), extracted: not met | route-grtleaf, `make clock-skew` | 148.6 ps (407.0 to 555.6 ps), extracted: not met | eco-final, `make clock-skew` |
-| Clock slew | 60 ps | 55.7 ps at TT, the worst of 13,382 clock pins | route-grtleaf, `signoff` clocks | 55.0 ps at TT, the worst of 16,830 clock pins | eco-final, `signoff` clocks |
-| Pin slew | 320 ps | met at every pin, the worst 304.6 ps at SS | route-grtleaf, `signoff` electrical | met at every pin, the worst 310.1 ps at FF | eco-final, `signoff` electrical |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,658 placed and routed | route-grtleaf, `signoff` size | 135,921 after synthesis, 138,487 placed and routed | eco-final, `signoff` size |
+| Register clock | 5 ns | met | release-1.0, `signoff` | met | release-1.0, `signoff` |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +4.7 ps at FF, the worst of both modes and every corner; 4,201 hold cells | release-1.0, `signoff`, `make hold-cells` | +3.5 ps at FF, the worst of both modes and every corner; 6,344 hold cells | release-1.0, `signoff`, `make hold-cells` |
+| Port registers | within 5% of the period of the mean arrival | within 25.4 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | release-1.0, `signoff` | within 35.0 ps of the mean at SS in `func`, met at every corner | release-1.0, `signoff` clocks |
+| Clock skew of `clk` | 60 ps at SS | 125.1 ps (412.0 to 537.1 ps), extracted: not met | release-1.0, `make clock-skew` | 148.6 ps (407.0 to 555.6 ps), extracted: not met | release-1.0, `make clock-skew` |
+| Clock slew | 60 ps | 55.7 ps at TT, the worst of 13,382 clock pins | release-1.0, `signoff` clocks | 55.0 ps at TT, the worst of 16,830 clock pins | release-1.0, `signoff` clocks |
+| Pin slew | 320 ps | met at every pin, the worst 304.6 ps at SS | release-1.0, `signoff` electrical | met at every pin, the worst 310.1 ps at FF | release-1.0, `signoff` electrical |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 96,588 after synthesis, 103,658 placed and routed | release-1.0, `signoff` size | 135,921 after synthesis, 138,487 placed and routed | release-1.0, `signoff` size |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 | 8 | |
-| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | route-grtleaf, `signoff` bench | 8 | `make final-bench` |
-| `cycles_per_line` | at most 2.0 | 2.000 | route-grtleaf, `signoff` bench | 2.0 | `make final-bench` |
-| `read_latency_cycles` | at most 4 | 4 | route-grtleaf, `signoff` bench | 4 | `make final-bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | route-grtleaf, `signoff` mutants | 30 of 30, 19 of 20 | final-verify |
-| Coverage | 90% of lines and branches | 100%, 100% | route-grtleaf, `signoff` coverage | 100%, 100% | final-verify |
-| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | route-grtleaf | the same outline and pins | frozen |
-| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | route-grtleaf, `make floorplan-final` | 61.6% (19,646 um2 over 31,894 um2): not met | eco-final, `make floorplan-final` |
-| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | route-grtleaf, `make floorplan-final` | 78.9% at (81, 151) um: not met | eco-final, `make floorplan-final` |
-| SLVT share | at most 25% of cells | 10.1% | route-grtleaf, `make vt-share` | 10.6% | eco-final, `make vt-share` |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | route-grtleaf, `make scan-shift` | 15 x 1,115 or 1,116 flops on `clk`, 83 on `reg_clk`; shift simulation passes | eco-final, `make scan-shift` |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | route-grtleaf | no overflow; no router violation; `signoff` routing and DRC clean | route-final2, eco-final |
-| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | route-grtleaf, `signoff` ir | 0.82% on VDD, 1.10% on VSS | eco-final, `signoff` ir |
-| Power | from the workload | 109.5 mW at TT | route-grtleaf, `signoff` power | 113.8 mW at TT | eco-final, `signoff` power |
+| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | route-grtleaf, `signoff` bench | 8 | release-1.0, `signoff` bench |
+| `cycles_per_line` | at most 2.0 | 2.000 | route-grtleaf, `signoff` bench | 2.0 | release-1.0, `signoff` bench |
+| `read_latency_cycles` | at most 4 | 4 | route-grtleaf, `signoff` bench | 4 | release-1.0, `signoff` bench |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | release-1.0, `signoff` mutants | 30 of 30, 19 of 20 | release-1.0, `signoff` mutants |
+| Coverage | 90% of lines and branches | 100%, 100% | release-1.0, `signoff` coverage | 100%, 100% | release-1.0, `signoff` coverage |
+| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | release-1.0 | the same outline and pins | frozen |
+| Utilization | 48% base, 52% final | 47.1% (15,031 um2 over 31,894 um2) | release-1.0, `make floorplan-final` | 61.6% (19,646 um2 over 31,894 um2): not met | release-1.0, `make floorplan-final` |
+| Local density outside the bin array | at most 75% in any 10 um window | 69.8% at (91, 111) um | release-1.0, `make floorplan-final` | 78.9% at (81, 151) um: not met | release-1.0, `make floorplan-final` |
+| SLVT share | at most 25% of cells | 10.1% | release-1.0, `make vt-share` | 10.6% | release-1.0, `make vt-share` |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | release-1.0, `make scan-shift` | 15 x 1,115 or 1,116 flops on `clk`, 83 on `reg_clk`; shift simulation passes | release-1.0, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | release-1.0 | no overflow; no router violation; `signoff` routing and DRC clean | release-1.0 |
+| Static IR drop | 3% per rail | 0.79% on VDD, 1.21% on VSS | release-1.0, `signoff` ir | 0.82% on VDD, 1.10% on VSS | release-1.0, `signoff` ir |
+| Power | from the workload | 109.5 mW at TT | release-1.0, `signoff` power | 113.8 mW at TT | release-1.0, `signoff` power |
 
 ## Layout of the repository
 
@@ -184,7 +199,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
 | `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`), the final database and GDS; for the final revision (`ECO_ROUTE=1`) the ECO stage then adds delay cells, stronger drivers and leaf buffers moved to their registers (`flow/eco_route.tcl`), routes the whole block again from its global-route guides (`flow/eco_reroute.tcl`) and runs the Vt steps a second time on the new wiring; the base revision's chain leaves that out |
-| `make signoff` | From a clean checkout, both revisions side by side (`signoff-base` and `signoff-final`, output in `build/signoff_base.log` and `build/signoff_final.log`), their detailed routes one at a time on a lock (the final revision's at `FINAL_ROUTE_CORES` threads, 12, its earlier stages at `FINAL_CORES`, 6), then the supply pin check of both |
+| `make signoff` | From a clean checkout, both revisions side by side (`signoff-base` and `signoff-final`, output in `build/signoff_base.log` and `build/signoff_final.log`), their detailed routes one at a time on a lock (the base revision's chain at `BASE_CORES` threads, 8; the final revision's route at `FINAL_ROUTE_CORES`, 12, its other stages at `FINAL_CORES`, 6), then the supply pin check of both; 346 minutes on this machine (release-1.0). It exits with an error while a project script fails, whatever the sign-off verdicts |
 | `make signoff-base` | The base revision: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make signoff-final` | The final revision in `build/flow_final`: the flow to GDS, its start database (`make final-start`), the whole `signoff` run of `line_coverage_final`, the layout scripts against its 52% target, the four-state check and the views in `build/views_final` |
 | `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract, netlist, SPEF, timing models at SS, TT and FF, plain SDC for `func` and `shift` (`VIEWS_DB` and `VIEWS_DIR` select another database and folder) |
