@@ -213,6 +213,22 @@ module read_port
     end
   end
 
-  assign busy = req_valid | retry_stage_valid | answer_valid | cov_valid | ~buffer_empty;
+  // Busy: a read holds work from its grant, which takes the entry from its bin, until its word
+  // is transferred at the pins. A grant goes only to a bin that holds an entry, so the answer
+  // stage holds one after either grant; in the buffer and the output register the word's valid
+  // bit tells. A read of an empty bin, and its all-zero answer, hold no work.
+  logic answer_entry;
+  logic [RESPONSE_SLOTS-1:0] slot_entry;
+
+  assign answer_entry = answer_first | (|second_select);
+
+  for (genvar slot = 0; slot < RESPONSE_SLOTS; slot++) begin : gen_slot_entry
+    logic [1:0] depth;
+
+    assign depth = 2'(slot) - buffer_read;
+    assign slot_entry[slot] = (3'(depth) < buffer_count) & buffer_word[slot][ENTRY_BITS-1];
+  end
+
+  assign busy = first_taken | answer_entry | (|slot_entry) | (cov_valid & cov_data[ENTRY_BITS-1]);
 
 endmodule
