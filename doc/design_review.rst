@@ -154,11 +154,17 @@ Second review
        change the origin while bins still held the old window's entries,
        and covering the bins hung a fragment stage that waited for it.
      - Medium
-     - ``idle`` covers the input FIFO, the pipeline, the bins and the read
-       responses. The origin may change only while ``idle`` is high, and
-       the fragment stage keeps reading without waiting for it.
+     - ``idle`` covers the input FIFO, the pipeline, the block list, the
+       bins and every response that carries an entry, until it is
+       transferred. A read of an empty bin holds no work, so ``idle`` rises
+       while the fragment stage keeps reading. The origin may change only
+       while ``idle`` is high, and the fragment stage keeps reading without
+       waiting for it.
      - ``test=outside_window`` and ``test=workload``: ``idle`` low while a
-       bin holds an entry, high once all are read
+       bin holds an entry, high once all are read. ``test=idle_reads``:
+       ``idle``, ``STATUS[0]`` and one ``IRQ_STATUS[0]`` with a request
+       every cycle after the work, and ``idle`` low while ``cov_ready``
+       holds back an entry
    * - SR-4
      - A core reset of 4.8 ns just after the core acknowledged a register
        read let the core repeat the read while the register side captured

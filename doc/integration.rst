@@ -58,7 +58,7 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.06 GHz and ``reg_clk`` at 200 MHz, asynchronous to each
-other. Both enter on the west edge. The block has its own clock trees; the
+other. ``reg_clk``'s period must stay below seven ``clk`` periods. Both enter on the west edge. The block has its own clock trees; the
 chip delivers each clock to its pin with the slew of a ``BUFx4`` driver.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and are
@@ -140,8 +140,9 @@ Interfaces
 ----------
 
 The line input and the coverage read are valid/ready interfaces with
-every input registered at its first flop and every output driven by a
-flop. The external budgets are 380 ps for the line input (both ways),
+every input except ``cov_ready`` registered at its first flop and every
+output driven by a flop. ``cov_ready`` steers the response buffer and the
+output registers directly, within its 420 ps budget. The external budgets are 380 ps for the line input (both ways),
 420 ps for the read request and ``cov_ready``, and 470 ps for the read
 outputs, each counted from the block's mean clock arrival. Inputs are
 assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and outputs to see 5 fF,

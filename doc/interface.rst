@@ -9,12 +9,14 @@ that decides which samples a line covers is in the specification, under
 Ports
 -----
 
-Every input is registered at its first flop and every output comes from a
-flop. There is no path from an input to an output.
+Every input except ``cov_ready`` is registered at its first flop.
+``cov_ready`` steers the response buffer and the output registers
+directly, within its 420 ps budget. Every output comes from a flop, and
+there is no path from an input to an output.
 
-==================  ===  =====  =========  ==========================================
+==================  ===  =====  =========  ==================================================================================
 Port                Dir  Width  Clock      Function
-==================  ===  =====  =========  ==========================================
+==================  ===  =====  =========  ==================================================================================
 ``clk``             in   1                 Core clock, 943 ps
 ``rst_n``           in   1                 Core reset, active low, asynchronous
 ``reg_clk``         in   1                 Register clock, 5 ns
@@ -35,12 +37,12 @@ Port                Dir  Width  Clock      Function
 ``reg_ack``         out  1      reg_clk    Access complete, one cycle
 ``reg_rdata``       out  32     reg_clk    Read data, valid with ``reg_ack``
 ``irq``             out  1      reg_clk    Interrupt, level
-``idle``            out  1      reg_clk    The unit holds no work
+``idle``            out  1      reg_clk    The unit holds no line, no bin entry and no response that carries an entry
 ``test_mode``       in   1                 0 in functional use
 ``scan_en``         in   1                 0 in functional use
 ``scan_in``         in   16                Scan chain inputs
 ``scan_out``        out  16                Scan chain outputs, 0 while ``test_mode`` is 0
-==================  ===  =====  =========  ==========================================
+==================  ===  =====  =========  ==================================================================================
 
 Valid and ready
 ~~~~~~~~~~~~~~~
@@ -100,8 +102,12 @@ Coverage read
 A request names a bin. The unit answers every request, in the order they
 were accepted. While ``cov_ready`` is high, the response to a request
 accepted at edge ``n`` is transferred at edge ``n + 4``. ``cov_ready`` low
-delays responses but loses none. ``cov_req_ready`` is low while the
-responses in flight could fill the response buffer.
+delays responses but loses none. A response held back by ``cov_ready``
+leaves at the first edge with ``cov_ready`` high, at or after ``n + 4`` and
+after the response before it. ``cov_req_ready`` is low while the responses
+in flight could fill the response buffer. It falls only after
+``cov_ready`` has held a response back, so a reader that keeps
+``cov_ready`` high can make a request every cycle.
 
 A response carries the oldest entry of the bin that has not been read, or
 no entry (valid 0). No entry means that the bin was empty, or that writes
@@ -115,7 +121,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. An address not listed reads
-0 and ignores writes. Every access is acknowledged.
+0 and ignores writes. Bits outside the listed fields read 0 and ignore
+writes. Every access is acknowledged.
 
 =======  ===============  ======  ===========  ==================================================
 Address  Name             Access  Reset        Fields
@@ -124,11 +131,11 @@ Address  Name             Access  Reset        Fields
 0x01     ``WINDOW_X``     RW      0x00000000   [15:5] window origin x in pixels, a multiple of 32,
                                                signed 16 bits; [4:0] read 0
 0x02     ``WINDOW_Y``     RW      0x00000000   [15:5] window origin y, as ``WINDOW_X``
-0x03     ``STATUS``       RO      \-           [0] idle; [31:16] bin full flags, bit 16 for bin 0
+0x03     ``STATUS``       RO      \-           [0] idle, as the ``idle`` pin; [31:16] bin full flags, bit 16 for bin 0
 0x04     ``IRQ_STATUS``   RW1C    0x00000000   [0] idle rose; [1] a bin became full
 0x05     ``IRQ_ENABLE``   RW      0x00000000   [1:0] enables of the ``IRQ_STATUS`` bits
 0x06     ``ID``           RO      0x4C430100   Block identity and revision
-0x08     ``PERF_CLEAR``   WO      \-           Writing any value clears 0x0A to 0x0F
+0x08     ``PERF_CLEAR``   WO      \-           Writing any value clears 0x0A to 0x0F. Reads 0
 0x09     ``PERF_CYCLES``  RO      0            Free-running ``clk`` cycle count
 0x0A     ``SETUP_LINES``  RO      0            Lines accepted by setup
 0x0B     ``SETUP_FIRST``  RO      0            ``PERF_CYCLES`` at the first of them
@@ -153,6 +160,10 @@ The throughput figures of the verification plan come from these counters::
     cycles_per_line  = (SETUP_LAST - SETUP_FIRST) / (SETUP_LINES - 1)
     pixels_per_cycle = FINE_PIXELS / (FINE_LAST - FINE_FIRST + 1)
 
+``FINE_PIXELS`` grows by ``FINE_WIDTH`` in each cycle of sample tests, and
+``FINE_FIRST`` and ``FINE_LAST`` are the first and last such cycles. The
+counters are 32 bits wide and wrap.
+
 Register port
 ~~~~~~~~~~~~~
 
@@ -162,8 +173,8 @@ cycle. Read data is valid on ``reg_rdata`` in that cycle, and
 ``reg_rdata`` is 0 for a write. The port does not look at ``reg_req`` in
 the cycle in which ``reg_ack`` is high, so the master may keep ``reg_req``
 high and change the other fields in the next cycle to start the next
-access at once. An access takes about four ``reg_clk`` cycles and two to
-three ``clk`` cycles.
+access at once. An access takes at most five ``reg_clk`` cycles from the
+first edge with ``reg_req`` high to ``reg_ack``, outside resets.
 
 Resets
 ------
@@ -177,18 +188,20 @@ Core reset
   reset one cycle later. Lines and requests taken in between are discarded.
   The input FIFO, the pipeline, the setup store ring, the block list, every
   bin and the read responses are emptied, and the core registers return to
-  their reset values. After ``rst_n`` rises, the three outputs stay low
+  their reset values. Leaving a core reset sets no ``IRQ_STATUS`` bit.
+  After ``rst_n`` rises, the three outputs stay low
   until at least the fourth edge, and the first transfer can take place in the cycle
   after ``line_ready`` or ``cov_req_ready`` first rises. The register side
   keeps running.
 
 Register-side reset
-  ``reg_ack`` falls at the third or fourth edge of ``reg_clk`` after
-  ``reg_rst_n`` falls, and ``irq`` and ``idle`` read 0 until the register
-  side is out of reset. The core and its registers keep running. A write
+  ``reg_ack``, ``irq`` and ``idle`` fall at the third or fourth edge of
+  ``reg_clk`` after ``reg_rst_n`` falls, and read 0 until the register side
+  is out of reset. The core and its registers keep running. A write
   that reached the core before the reset still lands. After the reset, the
   first access is accepted in the cycle after the register side leaves
-  reset.
+  reset. A ``reg_req`` still high when the register side leaves reset
+  starts a new access.
 
 Register access across a reset
   A register access that a core reset cuts waits until the core leaves

@@ -218,8 +218,11 @@ last-of-line entry into the entry before it, so it costs no cycle. It reads
 the setup store on every odd cycle while a record is wanted, into a
 two-record buffer, and frees a line's slot when the line's last entry
 leaves its entry stage, since the line registers hold the record from then
-on. An 8x8 block whose four 4x4 blocks are all rejected leaves at the base
-stage. A bypassed block-list entry may land in the prefetch buffer at the
+on. The fine stage brings one 8x8 block a cycle to its base stage, and an
+8x8 block whose four 4x4 blocks are all rejected leaves there. k blocks in
+a row whose 4x4 blocks are all rejected, behind a block with c cycles of
+sample tests, leave the sample tests idle for k - c + 1 cycles when
+k >= c. A bypassed block-list entry may land in the prefetch buffer at the
 same edge as the last read from the macro, behind it, so order is kept.
 
 ``FINE_WIDTH`` is 8 or 16. A width between them would leave lanes idle on
@@ -292,11 +295,16 @@ Idle
 ~~~~
 
 ``idle`` is high when the input FIFO, every pipeline stage, the block
-list, every bin and the read response path are empty. The window origin
+list and every bin are empty and no response that carries an entry is
+still inside the unit. A read request or a response that carries no entry
+holds no work, so ``idle`` rises while the fragment stage goes on reading
+empty bins. A response that carries an entry keeps ``idle`` low until it
+is transferred, also while ``cov_ready`` holds it back. The window origin
 may be changed only while ``idle`` is high, because bin entries carry no
 window identity. The fragment stage must keep reading all sixteen bins
 without waiting for ``idle``, because ``idle`` rises only once the bins are
-read out.
+read out. The ``idle`` pin follows the unit up to four ``reg_clk`` cycles
+late, and ``STATUS[0]`` up to two ``clk`` cycles late.
 
 Clocks and modes
 ----------------
@@ -692,12 +700,14 @@ Offsets           ``|oy| = floor((a * k + 2^21) / 2^22)`` with
 
 Each seed is 2^12 over the mean of ``sqrt(m)`` at the ends of its interval,
 so its relative error is the same at both ends, within 2^-8. One Newton
-step squares that error and always lands below the true value, so ``y1``
-lies between 2.3*10^-5 (2^-15.4) below ``1/sqrt(m)`` and ``1/sqrt(m)``. At
-the widest line (``w/2`` near 128 pixels) that is 0.75/256 pixel. The
-truncations to 19 bits of ``k`` and of the normalised component take less
-than 0.25/256 pixel, and the rounding to nearest adds 0.5/256 pixel, so
-each offset is within 1.5/256 pixel of its exact value. Over 200,000
+step squares that error. With the integer truncations of ``M`` and ``Y1``,
+``y1`` lies within 2.4*10^-5 below and 3*10^-8 above ``1/sqrt(m)`` (400,000
+values of ``N`` over [2^48, 2^50) and both ends of every seed interval). At
+the widest line (``w/2`` near 128 pixels) that is 0.79/256 pixel below and
+0.001/256 pixel above. The truncations to 19 bits of ``k`` and of the
+normalised component take less than 0.25/256 pixel, and the rounding to
+nearest adds 0.5/256 pixel, so each offset is within 1.54/256 pixel of its
+exact value. Over 200,000
 random segments and widths the offsets were within 1.10/256 pixel, and the
 distance of the long sides from the segment within 1.07/256 pixel of
 ``w/2``.
