@@ -73,7 +73,8 @@
       "+test=list_backlog",
       "+test=core_reset",
       "+test=reset_sweep",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=idle_reads"
     ]
   },
   "spec": "doc/specification.rst",

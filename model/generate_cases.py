@@ -37,6 +37,10 @@ OP_PORT_CHECK = 0x10
 OP_REG_POLL = 0x11
 OP_BACKLOG = 0x12
 OP_CYCLES_CHECK = 0x13
+OP_IDLE_COUNT = 0x14
+OP_IDLE_CHECK = 0x15
+OP_READ_OUT = 0x16
+OP_HOLD_CHECK = 0x17
 
 # Reader modes
 READER_OFF = 0
@@ -44,6 +48,7 @@ READER_SMART = 1
 READER_RANDOM = 2
 READER_POLL = 3
 READER_ROUND_ROBIN = 4
+READER_STEADY = 5
 
 # Performance phase kinds
 PHASE_SETUP = 0
@@ -200,8 +205,8 @@ class Program:
     def wait(self, cycles):
         self.op(OP_WAIT, a=cycles)
 
-    def reader(self, mode, mask=ALL_BINS, request=100, ready=100, poll_bin=0):
-        payload = mask | request << 16 | ready << 24 | poll_bin << 32
+    def reader(self, mode, mask=ALL_BINS, request=100, ready=100, poll_bin=0, every=1):
+        payload = mask | request << 16 | ready << 24 | poll_bin << 32 | (every - 1) << 40
         self.reader_word = mode << 128 | payload
         self.op(OP_READER, b=mode, payload=payload)
 
@@ -230,6 +235,22 @@ class Program:
 
     def cycles_check(self):
         self.op(OP_CYCLES_CHECK)
+
+    def idle_count(self):
+        """Rises of the idle pin are counted from here."""
+        self.op(OP_IDLE_COUNT)
+
+    def idle_check(self, rises, irq_status, irq=True):
+        """The idle pin and STATUS[0] high, IRQ_STATUS[0] as given, and the rises counted so far."""
+        self.op(OP_IDLE_CHECK, a=rises, payload=int(irq_status) | int(irq) << 1)
+
+    def read_out(self):
+        """Waits until every entry booked so far has been read, with the reader going on."""
+        self.op(OP_READ_OUT)
+
+    def hold_check(self, cycles, irq_cleared=True):
+        """An entry waits at the pins with cov_ready low for this many cycles, and idle stays low."""
+        self.op(OP_HOLD_CHECK, a=cycles, b=int(irq_cleared))
 
     def wait_reset(self):
         self.op(OP_WAIT_RESET)
@@ -793,6 +814,57 @@ def short_reset(program):
     program.drain()
 
 
+def idle_reads(program):
+    program.reader(READER_OFF)
+    program.write(CONTROL, 0)
+    program.write(WINDOW_X, 0)
+    program.write(WINDOW_Y, 0)
+    program.write(IRQ_ENABLE, 1)
+
+    # Four one-entry lines into bin 5 with requests at a steady rate, then reads of empty bins only.
+    # Requests 40 cycles apart leave the read path empty between them.
+    for every in (1, 2, 3, 40):
+        program.reader(READER_OFF)
+        program.wait(100)
+        program.write(IRQ_STATUS, 1)
+        program.read(IRQ_STATUS, 0, 1)
+        program.idle_count()
+        program.reader(READER_STEADY, every=every)
+        program.wait(300)
+        for row in range(4):
+            y = 34.0 + 4 * row
+            result = program.line(40.25, y, 43.75, y, 1.0)
+            assert [tile for tile, _ in result.entries] == [5]
+        program.read_out()
+        program.wait(3000)
+        program.idle_check(rises=1, irq_status=1)
+
+        # No second rise while the reads go on
+        program.write(IRQ_STATUS, 1)
+        program.wait(2000)
+        program.idle_check(rises=1, irq_status=0)
+
+    # One entry held at the pins by cov_ready low, behind which the reads go on until the buffer is full
+    program.reader(READER_OFF)
+    program.wait(100)
+    program.write(IRQ_STATUS, 1)
+    program.read(IRQ_STATUS, 0, 1)
+    program.idle_count()
+    result = program.line(72.25, 74.0, 75.75, 74.0, 1.0)
+    assert [tile for tile, _ in result.entries] == [10]
+    program.poll(BIN_COUNT + 10, 1, 0x1FF)
+    program.wait(100)
+    program.port_check(idle=0)
+    program.read(STATUS, 0, 1)
+    program.reader(READER_STEADY, ready=0)
+    program.hold_check(1000)
+    program.reader(READER_STEADY)
+    program.read_out()
+    program.wait(3000)
+    program.idle_check(rises=1, irq_status=1)
+    program.drain(resume=False)
+
+
 RUNS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -805,6 +877,7 @@ RUNS = {
     "core_reset": core_reset,
     "reset_sweep": reset_sweep,
     "short_reset": short_reset,
+    "idle_reads": idle_reads,
 }
 
 

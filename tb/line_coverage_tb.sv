@@ -46,6 +46,10 @@ module line_coverage_tb;
   localparam logic [7:0] OP_REG_POLL = 8'h11;
   localparam logic [7:0] OP_BACKLOG = 8'h12;
   localparam logic [7:0] OP_CYCLES_CHECK = 8'h13;
+  localparam logic [7:0] OP_IDLE_COUNT = 8'h14;
+  localparam logic [7:0] OP_IDLE_CHECK = 8'h15;
+  localparam logic [7:0] OP_READ_OUT = 8'h16;
+  localparam logic [7:0] OP_HOLD_CHECK = 8'h17;
 
   // Reader modes
   localparam int READER_OFF = 0;
@@ -53,6 +57,7 @@ module line_coverage_tb;
   localparam int READER_RANDOM = 2;
   localparam int READER_POLL = 3;
   localparam int READER_ROUND_ROBIN = 4;
+  localparam int READER_STEADY = 5;
 
   // Performance phases
   localparam int PHASE_SETUP = 0;
@@ -62,6 +67,7 @@ module line_coverage_tb;
 
   // Registers
   localparam logic [7:0] STATUS = 8'h03;
+  localparam logic [7:0] IRQ_STATUS = 8'h04;
   localparam logic [7:0] ID = 8'h06;
   localparam logic [7:0] WITNESS = 8'h00;
   localparam logic [31:0] WITNESS_VALUE = 32'h2;
@@ -341,6 +347,8 @@ module line_coverage_tb;
   bit held_valid = 1'b0;
   logic [127:0] held_data = '0;
   int lines_accepted = 0;
+  longint requests_taken = 0;
+  realtime last_entry_time = -1.0;
 
   // Bins read with a backlog: entries known to be held, from a BIN_COUNT read with the reader stopped.
   // At the fine stage's rate a write comes at most every 16 / FINE_WIDTH cycles, so with a backlog of
@@ -359,6 +367,8 @@ module line_coverage_tb;
   int reader_ready_percent = 100;
   int reader_poll_bin = 0;
   int reader_last_bin = 15;
+  int reader_spacing = 0;
+  int reader_wait = 0;
 
   // Group of lines that may see the old or the new value of a register
   bit group_active = 1'b0;
@@ -400,6 +410,13 @@ module line_coverage_tb;
     return -1;
   endfunction
 
+  function automatic int choose_steady();
+    int b;
+    b = choose_smart();
+    if (b < 0) b = choose_round_robin();
+    return b;
+  endfunction
+
   function automatic int choose_bin();
     int b;
     b = -1;
@@ -417,6 +434,15 @@ module line_coverage_tb;
       end
       READER_POLL: b = chance(reader_request_percent) ? reader_poll_bin : -1;
       READER_ROUND_ROBIN: b = choose_round_robin();
+      READER_STEADY: begin
+        if (reader_wait > 0) begin
+          reader_wait--;
+        end
+        else begin
+          b = choose_steady();
+          reader_wait = reader_spacing;
+        end
+      end
       default: b = -1;
     endcase
     return b;
@@ -451,6 +477,7 @@ module line_coverage_tb;
         request_bin.push_back(int'(cov_req_bin));
         request_cycle.push_back(cycle);
         inflight[cov_req_bin]++;
+        requests_taken++;
       end
 
       // Response transferred
@@ -477,6 +504,7 @@ module line_coverage_tb;
           end
           if (cov_data[127] && backlog_known[b] > 0) backlog_known[b]--;
           if (cov_data[127]) begin
+            last_entry_time = $realtime;
             if (cov_data[126:86] != '0) error("reserved bits of an entry are not 0");
             if (expected_queue[b].size() > 0) begin
               logic [85:0] expected;
@@ -526,6 +554,14 @@ module line_coverage_tb;
   logic previous_ack = 1'b0;
   int owed_edges = 0;
 
+  // Rises of the idle pin, and its level while an entry is held at the pins
+  logic previous_idle = 1'b0;
+  int idle_rises = 0;
+  realtime idle_rise_time = -1.0;
+  bit hold_watch = 1'b0;
+  int hold_edges = 0;
+  int hold_idle_edges = 0;
+
   always @(posedge reg_clk) begin
     if (register_fall_edges < 1000 && $realtime > register_fall_time) register_fall_edges++;
     if (register_rise_edges < 1000 && $realtime > register_rise_time) register_rise_edges++;
@@ -539,12 +575,23 @@ module line_coverage_tb;
       if (reg_ack && previous_ack) error("reg_ack high for more than one cycle");
       if (reg_ack && !reg_req && register_fall_edges > 4) error("reg_ack without a request");
 
+      // The hold check counts these edges itself
       owed_edges = (owed > 0 && !group_active) ? owed_edges + 1 : 0;
-      if (owed_edges >= IDLE_SETTLE && idle) begin
+      if (owed_edges >= IDLE_SETTLE && idle && !hold_watch) begin
         error($sformatf("idle high while %0d entries wait", owed));
+      end
+
+      if (idle && !previous_idle) begin
+        idle_rises++;
+        idle_rise_time = $realtime;
+      end
+      if (hold_watch) begin
+        hold_edges++;
+        if (idle) hold_idle_edges++;
       end
     end
     previous_ack = reg_ack;
+    previous_idle = idle;
   end
 
   // Register master
@@ -690,7 +737,7 @@ module line_coverage_tb;
     end while (!idle);
   endtask
 
-  task automatic drain(input bit with_idle);
+  task automatic wait_entries_read();
     int cycles;
     cycles = 0;
     while (owed > 0) begin
@@ -706,6 +753,10 @@ module line_coverage_tb;
         fatal("entries missing");
       end
     end
+  endtask
+
+  task automatic drain(input bit with_idle);
+    wait_entries_read();
     wait_reads_done();
     if (with_idle) wait_idle();
     if (!group_active) check_bin_counts();
@@ -722,6 +773,114 @@ module line_coverage_tb;
         error($sformatf("BIN_COUNT %0d reads %0d with %0d entries unread", b, count, expected_queue[b].size()));
       end
     end
+  endtask
+
+  // Idle under steady reads
+  // The idle pin crosses a synchroniser, so a rise is checked against a settle time after the last
+  // entry left the pins rather than at an exact edge.
+  localparam int RISE_SETTLE = 16;
+
+  longint reader_start_cycle = 0;
+  longint reader_start_requests = 0;
+
+  function automatic string reading();
+    if (reader_mode == READER_STEADY && reader_ready_percent == 0) begin
+      return $sformatf("requests every %0d cycles with cov_ready low", reader_spacing + 1);
+    end
+    if (reader_mode == READER_STEADY) return $sformatf("requests every %0d cycles", reader_spacing + 1);
+    if (reader_mode == READER_OFF) return "no requests";
+    return $sformatf("reader mode %0d", reader_mode);
+  endfunction
+
+  task automatic idle_count();
+    idle_rises = 0;
+    idle_rise_time = -1.0;
+  endtask
+
+  task automatic idle_check(input int rises, input bit irq_set, input bit with_irq);
+    logic [31:0] value;
+    longint cycles;
+    longint requests;
+    longint slots;
+    realtime settle;
+    realtime lag;
+
+    @(posedge reg_clk);
+    if (!idle) error($sformatf("idle low with every entry read, %s", reading()));
+    if (with_irq && irq != irq_set) error($sformatf("irq %0d, expected %0d, %s", irq, irq_set, reading()));
+    register_read(STATUS, value);
+    if (!value[0]) error($sformatf("STATUS[0] 0 with every entry read, %s", reading()));
+    register_read(IRQ_STATUS, value);
+    if (value[0] != irq_set) begin
+      error($sformatf("IRQ_STATUS[0] %0d, expected %0d, %s", value[0], irq_set, reading()));
+    end
+    if (idle_rises != rises) begin
+      error($sformatf("idle rose %0d times since IRQ_STATUS was cleared, expected %0d, %s", idle_rises, rises,
+                      reading()));
+    end
+
+    // The last rise follows the last entry within the settle time
+    settle = RISE_SETTLE * 2.0 * REG_HALF_PERIOD;
+    lag = idle_rise_time - last_entry_time;
+    if (idle_rises > 0 && last_entry_time >= 0.0 && lag > settle) begin
+      error($sformatf("idle rose %0.1f ns after the last entry left the pins, later than %0.1f ns", lag, settle));
+    end
+    if (idle_rises > 0 && last_entry_time >= 0.0 && lag < 0.0) begin
+      error($sformatf("idle rose %0.1f ns before the last entry left the pins", -lag));
+    end
+
+    // The reads went on at their rate
+    cycles = cycle - reader_start_cycle;
+    requests = requests_taken - reader_start_requests;
+    slots = reader_mode == READER_STEADY ? cycles / (reader_spacing + 1) : 0;
+    if (requests * 10 < slots * 9) begin
+      error($sformatf("%0d requests taken in %0d cycles, %s", requests, cycles, reading()));
+    end
+    if (idle_rises > 0) begin
+      $display("%s: %s, %0d taken in %0d cycles: %0d rises of idle, %0.1f ns after the last entry, IRQ_STATUS[0] %0d",
+               test_name, reading(), requests, cycles, idle_rises, lag, value[0]);
+    end
+  endtask
+
+  // An entry held at the pins by cov_ready low is still work
+  task automatic hold_check(input int cycles, input bit irq_cleared);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    longint start;
+    int waited;
+    int reads;
+    int reads_idle;
+
+    waited = 0;
+    while (!(cov_valid && cov_data[127] && !cov_ready)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) fatal($sformatf("no entry held at the pins, %s", reading()));
+    end
+    hold_edges = 0;
+    hold_idle_edges = 0;
+    hold_watch = 1'b1;
+    start = cycle;
+    reads = 0;
+    reads_idle = 0;
+    while (cycle - start < cycles) begin
+      register_read(STATUS, status);
+      reads++;
+      if (status[0]) reads_idle++;
+    end
+    register_read(IRQ_STATUS, irq_status);
+    hold_watch = 1'b0;
+    if (!(cov_valid && cov_data[127])) error("the held entry left the pins while cov_ready was low");
+    if (hold_idle_edges > 0) begin
+      error($sformatf("idle high at %0d of %0d reg_clk edges while an entry waited at the pins", hold_idle_edges,
+                      hold_edges));
+    end
+    if (reads_idle > 0) begin
+      error($sformatf("STATUS[0] 1 in %0d of %0d reads while an entry waited at the pins", reads_idle, reads));
+    end
+    if (irq_cleared && irq_status[0]) error("IRQ_STATUS[0] set while an entry waited at the pins");
+    $display("%s: entry held at the pins for %0d cycles: idle high at %0d of %0d edges, in %0d of %0d STATUS reads",
+             test_name, cycle - start, hold_idle_edges, hold_edges, reads_idle, reads);
   endtask
 
   // Lines of a group end up in bins as old-setting lines up to some line and new-setting lines from it on
@@ -1161,7 +1320,11 @@ module line_coverage_tb;
           reader_request_percent = int'(payload[23:16]);
           reader_ready_percent = int'(payload[31:24]);
           reader_poll_bin = int'(payload[35:32]);
+          reader_spacing = int'(payload[47:40]);
+          reader_wait = 0;
           reader_paused = 1'b0;
+          reader_start_cycle = cycle;
+          reader_start_requests = requests_taken;
         end
         OP_PERF_END: perf_end(int'(b), c[0], payload[31:0], payload[63:32], payload[95:64], payload[127:96]);
         OP_REPORT: report();
@@ -1222,6 +1385,18 @@ module line_coverage_tb;
           backlog_checked[c[3:0]] = b[0];
         end
         OP_CYCLES_CHECK: cycles_check();
+        OP_IDLE_COUNT: idle_count();
+        OP_IDLE_CHECK: idle_check(int'(a), payload[0], payload[1]);
+        OP_READ_OUT: begin
+          clear_of_edges();
+          line_valid = 1'b0;
+          wait_entries_read();
+        end
+        OP_HOLD_CHECK: begin
+          clear_of_edges();
+          line_valid = 1'b0;
+          hold_check(int'(a), b[0]);
+        end
         OP_PORT_CHECK: begin
           @(posedge reg_clk);
           if (payload[2] && irq != payload[0]) error($sformatf("irq %0d, expected %0d", irq, payload[0]));
@@ -1232,43 +1407,104 @@ module line_coverage_tb;
     end
   endtask
 
+  // Programs of one run, named in +test and separated by commas
+  string programs [$];
+  logic [31:0] random_start;
+
+  function automatic void split_programs(input string names);
+    int start;
+    start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        programs.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  // Time to the next instant at which both clocks stand at their phase of time zero
+  function automatic real realign_delay();
+    longint period;
+    longint register_period;
+    longint x;
+    longint y;
+    longint common;
+    longint now;
+    longint next;
+    period = longint'((clk_high + clk_low) * 1000.0 + 0.5);
+    register_period = longint'(2000.0 * REG_HALF_PERIOD + 0.5);
+    x = period;
+    y = register_period;
+    while (y != 0) begin
+      longint rest;
+      rest = x % y;
+      x = y;
+      y = rest;
+    end
+    common = period / x * register_period;
+    now = longint'($realtime * 1000.0 + 0.5);
+    next = (now / common + 1) * common;
+    if (next - now < 20 * period) next += common;
+    return real'(next - now) / 1000.0;
+  endfunction
+
   initial begin
     logic [31:0] rdata;
     int cycles;
 
     wait (configured);
+    random_start = random_state;
     for (int b = 0; b < 16; b++) inflight[b] = 0;
     for (int b = 0; b < 16; b++) backlog_known[b] = 0;
-    program_memory[0] = '1;
-    $readmemh({"tests/cases/", test_name, ".program.hex"}, program_memory);
-    $readmemh({"tests/cases/", test_name, ".expected.hex"}, expected_memory);
-    if (program_memory[0] === '1 || $isunknown(program_memory[0])) fatal({"no program for test ", test_name});
-    $display("%s: clk %0.3f ns, reg_clk %0.1f ns", test_name, clk_period, 2.0 * REG_HALF_PERIOD);
+    split_programs(test_name);
+    foreach (programs[index]) begin
+      // A later program starts from both resets, as the first does
+      if (index > 0) begin
+        checking = 1'b0;
+        set_core_reset(1'b0);
+        set_register_reset(1'b0);
+        flush_core_state();
+        backlog_checked = '0;
+        expected_next = 0;
 
-    // Both resets asserted from the start, released between edges
-    #(20.0 * clk_period + 0.2);
-    set_core_reset(1'b1);
-    #(3.0);
-    set_register_reset(1'b1);
-    cycles = 0;
-    while (!(line_ready && cov_req_ready)) begin
-      @(posedge clk);
-      cycles++;
-      if (cycles > 500) fatal("line_ready and cov_req_ready never rose after reset");
-    end
-    checking = 1'b1;
-    register_read(ID, rdata);
-    if (rdata != ID_VALUE) error($sformatf("ID %h", rdata));
+        // Both clocks back at their phase of time zero and the bench's random numbers from their start,
+        // so a sweep meets the same clock phases as in a run of its own
+        #(realign_delay());
+        random_state = random_start;
+      end
 
-    run_program();
+      test_name = programs[index];
+      program_memory[0] = '1;
+      $readmemh({"tests/cases/", test_name, ".program.hex"}, program_memory);
+      $readmemh({"tests/cases/", test_name, ".expected.hex"}, expected_memory);
+      if (program_memory[0] === '1 || $isunknown(program_memory[0])) fatal({"no program for test ", test_name});
+      $display("%s: clk %0.3f ns, reg_clk %0.1f ns", test_name, clk_period, 2.0 * REG_HALF_PERIOD);
 
-    // Nothing left over
-    clear_of_edges();
-    line_valid = 1'b0;
-    drain(1'b0);
-    for (int b = 0; b < 16; b++) begin
-      if (expected_queue[b].size() > 0) begin
-        error($sformatf("bin %0d: %0d entries never read", b, expected_queue[b].size()));
+      // Both resets released between edges
+      #(20.0 * clk_period + 0.2);
+      set_core_reset(1'b1);
+      #(3.0);
+      set_register_reset(1'b1);
+      cycles = 0;
+      while (!(line_ready && cov_req_ready)) begin
+        @(posedge clk);
+        cycles++;
+        if (cycles > 500) fatal("line_ready and cov_req_ready never rose after reset");
+      end
+      checking = 1'b1;
+      register_read(ID, rdata);
+      if (rdata != ID_VALUE) error($sformatf("ID %h", rdata));
+
+      run_program();
+
+      // Nothing left over
+      clear_of_edges();
+      line_valid = 1'b0;
+      drain(1'b0);
+      for (int b = 0; b < 16; b++) begin
+        if (expected_queue[b].size() > 0) begin
+          error($sformatf("bin %0d: %0d entries never read", b, expected_queue[b].size()));
+        end
       end
     end
     repeat (10) @(posedge clk);
