@@ -383,7 +383,9 @@ unchanged, and the testbench passes every run. The RTL is frozen again at
 commit 093fab2, which placed at -54.9 ps with ideal clocks against -142.7
 ps (place-blockcarry), reached -21.4 ps after repair at global route
 (grt-blockcarry) and met setup at every corner once routed (+0.8 ps at SS,
-route-blockcarry).
+route-blockcarry). The read port's busy flag changed after that freeze, at
+commit e2b808c, to the definition of `Idle`_. No transfer moves by a
+cycle.
 
 The first routed base run, route-base, was made in a trial core of 308.7 x
 205.2 um, and from its area the outline was first set to a core of 299.754
