@@ -108,7 +108,7 @@ FINAL_ROUTE_LAYER_ADJUST ?= M2:0.5,M3:0.35,M4-M7:0.15
 # route-final2 the Vt steps left hold at -14.0 ps at FF on four scan
 # inputs, 20 data pins over the slew limit and one leaf buffer's 18
 # registers over the clock slew limit.
-FINAL_ARGS = FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)" FLOW_ARGS=ROUTE_LAYER_ADJUST=$(FINAL_ROUTE_LAYER_ADJUST) ECO_ROUTE=1
+FINAL_ARGS = FLOW_WORK=$(FINAL_FLOW) FLOW_RTL="$(FINAL_FLOW_RTL)" FLOW_ARGS=ROUTE_LAYER_ADJUST=$(FINAL_ROUTE_LAYER_ADJUST) ECO_ROUTE=1 ECO_LAUNCH=0
 
 .PHONY: signoff-final
 signoff-final: final-src

@@ -187,35 +187,7 @@ proc slower_master {master} {
   return ""
 }
 
-# Clock cells from a register's clock pin up to the port, nearest first
-proc clock_chain {inst} {
-  set chain {}
-  set iterm [$inst findITerm CLK]
-  while {$iterm ne "NULL"} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set cell [$driver getInst]
-    if {[[$cell getMaster] isBlock] || [llength $chain] > 40} {
-      break
-    }
-    lappend chain $cell
-    set iterm "NULL"
-    foreach pin {A CLK} {
-      set next [$cell findITerm $pin]
-      if {$next ne "NULL"} {
-        set iterm $next
-        break
-      }
-    }
-  }
-  return $chain
-}
+source $::env(BLOCK_ROOT)/flow/eco_clock.tcl
 
 # Setup slack aimed at, in ps (the SDC's unit): a little above zero, since
 # sign-off's own extraction may read a picosecond or two apart
@@ -296,6 +268,79 @@ for {set round 1} {$round <= 40} {incr round} {
   }
 }
 eco_line "capture      $clock_slowed clock buffers on capture branches moved to a slower Vt"
+
+# Launch clocks of the paths that still fail
+# Where a failing path starts late, at a macro on a long clock branch above
+# all, the clock buffers on its launch branch only take a faster Vt, which
+# brings the launch edge forward and, at a macro, also its capture of the
+# address paths that miss hold. Each change is kept on the capture pass's
+# terms. Only the base revision's chain asks for it (ECO_LAUNCH=1): the
+# final revision's ECO stage adds cells and routes again instead.
+if {[info exists ::env(ECO_LAUNCH)] && $::env(ECO_LAUNCH) == 1} {
+  set clock_hastened 0
+  set tried_launch [dict create]
+  for {set round 1} {$round <= 40} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+      -slack_max $capture_target]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set choice ""
+    foreach path $paths {
+      set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+      set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+      if {$capture eq "" || $launch eq ""} {
+        continue
+      }
+      set capture_inst [sta::sta_to_db_inst $capture]
+      set launch_inst [sta::sta_to_db_inst $launch]
+      set launch_pin [clock_pin $launch_inst]
+      if {$launch_pin eq ""} {
+        continue
+      }
+      set shared [dict create]
+      set capture_pin [clock_pin $capture_inst]
+      if {$capture_pin ne ""} {
+        foreach cell [clock_chain $capture_inst $capture_pin] {
+          dict set shared [$cell getName] 1
+        }
+      }
+      foreach cell [clock_chain $launch_inst $launch_pin] {
+        set name [$cell getName]
+        if {[dict exists $shared $name] || [dict exists $tried_launch $name]} {
+          continue
+        }
+        if {[faster_master [$cell getMaster]] ne ""} {
+          set choice $cell
+          break
+        }
+      }
+      if {$choice ne ""} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    dict set tried_launch [$choice getName] 1
+    lassign [capture_state] tns hold misses
+    set old [[$choice getMaster] getName]
+    set sta_cell [sta::find_instance [$choice getName]]
+    if {$sta_cell eq "NULL" || $sta_cell eq ""} {
+      error "launch clock cell [$choice getName] not found by the timer"
+    }
+    replace_cell $sta_cell [[faster_master [$choice getMaster]] getName]
+    lassign [capture_state] new_tns new_hold new_misses
+    if {$new_tns > $tns && $new_hold >= min($hold, 0.0) && $new_misses <= $misses} {
+      incr clock_hastened
+      eco_line [format "launch  %2d   %s %s to %s: shortfall %.1f to %.1f ps" $round [$choice getName] \
+        $old [[$choice getMaster] getName] $tns $new_tns]
+    } else {
+      replace_cell $sta_cell $old
+    }
+  }
+  eco_line "launch       $clock_hastened clock buffers on launch branches moved to a faster Vt"
+}
 
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -139,6 +139,97 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
+# Clock branches of the hold misses left
+# A miss with no data cell left to slow, at a macro's address pins above
+# all, takes a faster Vt on a clock buffer of its capture branch or a slower
+# one on its launch branch, buffers shared by both ends excepted. A change
+# is kept only if the shortfall under the hold target falls and no setup
+# path drops under 2 ps that was not there before. Only the base revision's
+# chain asks for it (ECO_LAUNCH=1).
+if {[info exists ::env(ECO_LAUNCH)] && $::env(ECO_LAUNCH) == 1} {
+  source $::env(BLOCK_ROOT)/flow/eco_clock.tcl
+
+  proc clock_hold_state {} {
+    set hold 0.0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::hold_target] {
+      set hold [expr {$hold + [get_property $path slack] - $::hold_target}]
+    }
+    set setup 0.0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 2.0] {
+      set setup [expr {$setup + [get_property $path slack] - 2.0}]
+    }
+    return [list $hold $setup]
+  }
+
+  set clock_changed 0
+  set tried [dict create]
+  for {set round 1} {$round <= 40} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set choice ""
+    foreach path $paths {
+      set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+      set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+      if {$capture eq "" || $launch eq ""} {
+        continue
+      }
+      set capture_inst [sta::sta_to_db_inst $capture]
+      set launch_inst [sta::sta_to_db_inst $launch]
+      set capture_pin [clock_pin $capture_inst]
+      set launch_pin [clock_pin $launch_inst]
+      if {$capture_pin eq "" || $launch_pin eq ""} {
+        continue
+      }
+      set capture_chain [clock_chain $capture_inst $capture_pin]
+      set launch_chain [clock_chain $launch_inst $launch_pin]
+      set shared [dict create]
+      foreach cell [concat $capture_chain $launch_chain] {
+        dict incr shared [$cell getName]
+      }
+      foreach {chain kind} [list $capture_chain faster $launch_chain slower] {
+        foreach cell $chain {
+          set name [$cell getName]
+          if {[dict get $shared $name] > 1 || [dict exists $tried $name]} {
+            continue
+          }
+          if {[${kind}_master [$cell getMaster]] ne ""} {
+            set choice [list $cell $kind]
+            break
+          }
+        }
+        if {$choice ne ""} {
+          break
+        }
+      }
+      if {$choice ne ""} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice cell kind
+    dict set tried [$cell getName] 1
+    lassign [clock_hold_state] hold setup
+    set old [[$cell getMaster] getName]
+    set sta_cell [sta::find_instance [$cell getName]]
+    replace_cell $sta_cell [[${kind}_master [$cell getMaster]] getName]
+    lassign [clock_hold_state] new_hold new_setup
+    if {$new_hold > $hold && $new_setup >= $setup} {
+      incr clock_changed
+      hold_line [format "clock %2d     %s %s to %s: hold shortfall %.1f to %.1f ps" $round [$cell getName] \
+        $old [[$cell getMaster] getName] $hold $new_hold]
+    } else {
+      replace_cell $sta_cell $old
+    }
+  }
+  hold_line "clock        $clock_changed clock buffers of hold misses moved to another Vt"
+}
+
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
