@@ -568,9 +568,17 @@ is kept only if the setup shortfall against +2 ps falls and no hold miss
 is added at FF. On route-clone this took the last four endpoints from
 -9.5 ps to +2.6 ps with five BUFx12 buffers moved from LVT to RVT: the
 failing paths in ``u_fine.g_edge[1]`` were launched at 482 ps and
-captured at 383 ps, two branches of one unit 100 ps apart. Second, the
-cells of hold paths under +5 ps at FF move to a slower Vt. Neither step
-changes a footprint or a wire. In the final revision (``ECO_ROUTE=1``)
+captured at 383 ps, two branches of one unit 100 ps apart. In the base
+revision (``ECO_LAUNCH=1``) a path that still fails then has the clock
+buffers of its launch branch only moved to a faster Vt on the same terms.
+Second, the cells of hold paths under +5 ps at FF move to a slower Vt. In
+the base revision a hold miss that no data cell can close then takes a
+faster Vt on a buffer of its capture branch or a slower one on its launch
+branch, a move kept only if the hold shortfall under +5 ps falls and the
+setup shortfall under +2 ps does not grow. Bank 14's macro clock is the
+latest branch of the base revision's tree (run relayout-idle), so its
+read data missed setup at the output register and its address pins
+missed hold. Neither step changes a footprint or a wire. In the final revision (``ECO_ROUTE=1``)
 a third step follows with new cells (``flow/eco_route.tcl``): a delay
 cell ahead of a hold endpoint still under +5 ps at FF where setup keeps
 30 ps, a stronger driver for a net still over 300 ps, a register moved

@@ -198,7 +198,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make coverage` | Line and branch coverage of the RTL by the testbench runs |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths and a slower one on the clock buffers of a failing path's capture branch, `flow/eco.tcl`; a slower Vt on hold paths, `flow/eco_hold.tcl`), the final database and GDS; for the final revision (`ECO_ROUTE=1`) the ECO stage then adds delay cells, stronger drivers and leaf buffers moved to their registers (`flow/eco_route.tcl`), routes the whole block again from its global-route guides (`flow/eco_reroute.tcl`) and runs the Vt steps a second time on the new wiring; the base revision's chain leaves that out |
+| `make gds` | The flow on to the clock tree, routing, the routed ECO (`make eco`: a faster Vt on setup paths, a slower one on the clock buffers of a failing path's capture branch and, in the base revision, a faster one on its launch branch, `flow/eco.tcl`; a slower Vt on hold paths and, in the base revision, on the clock branches of the hold misses left, `flow/eco_hold.tcl`), the final database and GDS; for the final revision (`ECO_ROUTE=1`) the ECO stage then adds delay cells, stronger drivers and leaf buffers moved to their registers (`flow/eco_route.tcl`), routes the whole block again from its global-route guides (`flow/eco_reroute.tcl`) and runs the Vt steps a second time on the new wiring; the base revision's chain leaves that out |
 | `make signoff` | From a clean checkout, both revisions side by side (`signoff-base` and `signoff-final`, output in `build/signoff_base.log` and `build/signoff_final.log`), their detailed routes one at a time on a lock (the base revision's chain at `BASE_CORES` threads, 8; the final revision's route at `FINAL_ROUTE_CORES`, 12, its other stages at `FINAL_CORES`, 6), then the supply pin check of both; 346 minutes on this machine (release-1.0). It exits with an error while a project script fails, whatever the sign-off verdicts |
 | `make signoff-base` | The base revision: the flow to GDS, the whole `signoff` run, the layout scripts, the four-state check and the views with their check; `RECORD=--record` writes the run's figures to `runs/signoff.csv` instead of comparing them |
 | `make signoff-final` | The final revision in `build/flow_final`: the flow to GDS, its start database (`make final-start`), the whole `signoff` run of `line_coverage_final`, the layout scripts against its 52% target, the four-state check and the views in `build/views_final` |
