@@ -79,21 +79,22 @@ it as minimum and maximum clock tree paths over every register and SRAM
 clock pin. The port budgets count from the mean arrival at the block's
 flops, so a neighbour's registers on these interfaces should be clocked at
 the block's clock pin arrival plus that mean. Both come from the signed-off
-base revision (run route-grtleaf, commit 2174201): the model figures from
-its views check, the means from its sign-off, rising edge, in ps.
+base revision (run base-launch): the model figures from its views check,
+the means from its sign-off, rising edge, in ps.
 
 ======  ==============  ==============  ==============  ==================
 Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
         model           the model       at the flops    at the flops
 ======  ==============  ==============  ==============  ==================
-SS      331.5 to 486.0  98.0 to 124.6   416.9           119.2
-TT      264.6 to 389.7  73.5 to 91.2    317.4           87.3
-FF      218.9 to 333.9  59.6 to 72.5    262.6           69.5
+SS      338.6 to 502.9  99.1 to 126.4   433.5           122.3
+TT      262.2 to 400.7  74.4 to 92.6    327.8           89.6
+FF      218.3 to 345.3  60.4 to 73.7    268.8           71.5
 ======  ==============  ==============  ==============  ==================
 
-The final revision's tree is its own (run eco-final, flow of commit
-5bcb720), with the model figures from its views check and the means from
-its sign-off:
+The final revision's tree is its own. The figures below are those of its
+last signed-off layout (run eco-final, flow of commit 5bcb720), which
+has the read port from before the change to ``idle``, with the model
+figures from its views check and the means from its sign-off:
 
 ======  ==============  ==============  ==============  ==================
 Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
@@ -120,9 +121,9 @@ The routed hold step aims at +5 ps at FF rather than zero, because flat
 timing at the chip level is expected to read hold inside a block 4 to 6 ps
 worse than the block alone. Sign-off measured hold on route-leaves at
 +4.2 ps at FF, +13.3 ps at TT and +22.4 ps at SS in ``func``, and on
-the signed-off base revision (route-grtleaf) at +4.7 ps at FF, +13.2 ps
-at TT and +21.3 ps at SS, so flat chip timing may read hold inside the
-block at FF anywhere from +0.7 ps to a miss of 1.3 ps. The final
+the signed-off base revision (base-launch) at +1.3 ps at FF, +12.8 ps at
+TT and +27.4 ps at SS, so flat chip timing may read hold inside the
+block at FF anywhere from a miss of 2.7 ps to a miss of 4.7 ps. The final
 revision's sign-off (eco-final) read +3.5 ps at FF, +8.4 ps at TT and
 +6.9 ps at SS, so flat chip timing may read it at FF anywhere from
 a miss of 0.5 ps to a miss of 2.5 ps. The models show only the

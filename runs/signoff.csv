@@ -2,19 +2,19 @@ name,figure,value
 line_coverage,bench_cycles_per_line,2
 line_coverage,bench_pixels_per_cycle,8
 line_coverage,bench_read_latency_cycles,4
-line_coverage,cell_area_um2,14764.8
+line_coverage,cell_area_um2,15035.2
 line_coverage,core_area_um2,60947.2
 line_coverage,die_area_um2,61903.7
 line_coverage,excepted_endpoints,1192
 line_coverage,exceptions,26
-line_coverage,hold_slack_ns,0.004731
+line_coverage,hold_slack_ns,0.001325
 line_coverage,max_delays_ns,0.943
 line_coverage,period_ns,0.943
-line_coverage,power_mw,109.501
-line_coverage,setup_slack_ns,0.002265
-line_coverage,synth_cells,96588
-line_coverage,timed_endpoints,58440
-line_coverage,wire_length_um,912154
+line_coverage,power_mw,109.528
+line_coverage,setup_slack_ns,0.003262
+line_coverage,synth_cells,97612
+line_coverage,timed_endpoints,58432
+line_coverage,wire_length_um,896386
 line_coverage_final,bench_cycles_per_line,2
 line_coverage_final,bench_pixels_per_cycle,8
 line_coverage_final,bench_read_latency_cycles,4
