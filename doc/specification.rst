@@ -581,9 +581,14 @@ read data missed setup at the output register and its address pins
 missed hold. Neither step changes a footprint or a wire. In the final revision (``ECO_ROUTE=1``)
 a third step follows with new cells (``flow/eco_route.tcl``): a delay
 cell ahead of a hold endpoint still under +5 ps at FF where setup keeps
-30 ps, a stronger driver for a net still over 300 ps, a register moved
-off the tree's upper nets, and a leaf buffer whose registers are over the
-clock slew limit moved to their centre. The changed nets get a new global
+30 ps, repeaters (BUFx6f, one for each 100 um) on a net more than 100 um
+long that still fails setup or is over 300 ps, a stronger driver for
+another net still over 300 ps, a register moved off the tree's upper
+nets, and a leaf buffer whose registers are over the clock slew limit
+moved to their centre. A stronger driver does not mend a long wire's own
+delay, and an SRAM's output cannot be resized: at relayout-idle, read
+data from bank 8 ran about 250 um unbuffered to the read port and missed
+setup by 79.0 ps at SS after the Vt steps. The changed nets get a new global
 route, every signal and clock wire is then dropped and the whole block is
 routed again from its guides in a session of its own
 (``flow/eco_reroute.tcl``), and the first two steps run again on the new

@@ -7,6 +7,7 @@
 # its driver, 106 ps at TT against 60 ps).
 # A leaf buffer whose registers are over the clock slew limit moves to
 # their centre.
+# A long net on a failing path gets repeaters along its length.
 # All of these change nets or footprints. The changed nets get a new global
 # route; then every wire is dropped and the guides kept, for a detailed
 # route of the whole block (flow/eco_reroute.tcl). Reads 5_4_eco_hold.odb
@@ -83,6 +84,71 @@ foreach net [get_nets *] {
       lappend slew_cells [list [get_cells -of_objects $driver] $worst]
     }
   }
+}
+
+# Long nets on failing paths
+# A signal net whose driver sees negative setup slack at either corner, or
+# whose loads see more than the slew limit, and whose loads' centre lies
+# more than long_net_length from its driver (Manhattan) gets repeaters,
+# one for each repeater_spacing of that distance, evenly on the straight
+# line from the driver to that centre. A stronger driver does not mend a
+# wire's own delay, and an SRAM's output cannot be resized. At run
+# relayout-idle, the final revision's routed database missed setup by
+# 79.0 ps at SS on the net u_bins.gen_bank[8].u_bank.rdata[90], about
+# 250 um from bank 8's pin to the read port's AO22 cells, 88 fF, with no
+# buffer; the Vt steps moved no cell on it. Nets with a port are left to
+# the ports' own budgets.
+set long_net_length 100.0
+set repeater_spacing 100.0
+set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
+if {$repeater_master eq "NULL"} {
+  error "no repeater master BUFx6f_ASAP7_75t_L"
+}
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {$driver_pin eq "NULL" || $driver_pin eq ""} {
+    continue
+  }
+  set slack [get_property $driver_pin slack_max]
+  set loads {}
+  set worst_slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set load_pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst_slew [expr {max($worst_slew, [get_property $load_pin slew_max])}]
+  }
+  if {[llength $loads] == 0 || ($slack eq "" || $slack >= 0.0) && $worst_slew <= $slew_limit} {
+    continue
+  }
+  lassign [box_centre [$driver getBBox]] dx dy
+  set cx 0
+  set cy 0
+  foreach iterm $loads {
+    lassign [box_centre [[$iterm getInst] getBBox]] lx ly
+    incr cx $lx
+    incr cy $ly
+  }
+  set cx [expr {$cx / [llength $loads]}]
+  set cy [expr {$cy / [llength $loads]}]
+  set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance <= $long_net_length} {
+    continue
+  }
+  lappend long_nets [list $net $driver $loads $dx $dy $cx $cy $distance $slack $worst_slew]
 }
 
 # Registers on the tree's upper nets
@@ -242,6 +308,48 @@ foreach entry $hold_pins {
 }
 route_line "hold         $added delay cells added"
 
+set repeaters 0
+set repeated_drivers {}
+foreach entry $long_nets {
+  lassign $entry net driver loads dx dy cx cy distance slack slew
+  # The loads as they stand now: a delay cell added above takes the place
+  # of the load pin it serves.
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set count [expr {int(ceil($distance / $repeater_spacing)) - 1}]
+  set width [$repeater_master getWidth]
+  set height [$repeater_master getHeight]
+  set from $net
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / ($count + 1)}]
+    set x [expr {round($dx + $fraction * ($cx - $dx) - $width / 2)}]
+    set y [expr {round($dy + $fraction * ($cy - $dy) - $height / 2)}]
+    set cell [odb::dbInst_create $block $repeater_master "long_eco_$repeaters"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend edited $cell
+    set to [odb::dbNet_create $block "long_eco_net_$repeaters"]
+    [$cell findITerm A] connect $from
+    [$cell findITerm Y] connect $to
+    lappend touched $from $to
+    set from $to
+    incr repeaters
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $from
+  }
+  lappend repeated_drivers [[$driver getInst] getName]
+  route_line [format "  long net %s: %d loads %.0f um from its driver, setup slack %s, slew %.0f ps: %d repeaters" \
+    [$net getName] [llength $loads] $distance \
+    [expr {$slack eq "" ? "none" : [format "%.1f ps" $slack]}] $slew $count]
+}
+route_line "long nets    [llength $long_nets] nets given $repeaters repeaters"
+
 # The next stronger master of the same cell and Vt, skipping the flavours
 # that the flow bars (x1p and xp sizes)
 proc stronger_master {name} {
@@ -264,6 +372,9 @@ set resized 0
 foreach entry $slew_cells {
   lassign $entry cell slew
   set inst [sta::sta_to_db_inst $cell]
+  if {[$inst getName] in $repeated_drivers} {
+    continue
+  }
   set name [[$inst getMaster] getName]
   set master [stronger_master $name]
   if {$master eq "" || [string match clk* [$inst getName]]} {
