@@ -92,22 +92,21 @@ FF      218.3 to 345.3  60.4 to 73.7    268.8           71.5
 ======  ==============  ==============  ==============  ==================
 
 The final revision's tree is its own. The figures below are those of its
-last signed-off layout (run eco-final, flow of commit 5bcb720), which
-has the read port from before the change to ``idle``, with the model
-figures from its views check and the means from its sign-off:
+signed-off layout (run relayout-final), with the model figures from its
+views check and the means from its sign-off:
 
 ======  ==============  ==============  ==============  ==================
 Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
         model           the model       at the flops    at the flops
 ======  ==============  ==============  ==============  ==================
-SS      348.8 to 504.4  110.9 to 124.2  448.7           135.9
-TT      270.8 to 406.9  84.3 to 92.8    340.9           99.8
-FF      224.8 to 353.4  68.8 to 76.6    281.7           80.0
+SS      333.1 to 490.0  104.1 to 126.4  426.3           129.0
+TT      265.5 to 386.8  78.7 to 93.0    324.5           94.8
+FF      222.1 to 327.5  64.2 to 74.3    268.5           76.0
 ======  ==============  ==============  ==============  ==================
 
 So a chip that takes the final revision in place of the base one sees
-``clk`` about 19 to 32 ps later at the flops and must rebalance its
-neighbours' registers on these interfaces.
+``clk`` up to 7 ps earlier at the flops and ``reg_clk`` up to 7 ps later,
+and must rebalance its neighbours' registers on these interfaces.
 
 The model figures carry no derate. The means are those of the sign-off
 timing, with the 5% OCV derate, midway between early and late arrival.
@@ -124,9 +123,9 @@ worse than the block alone. Sign-off measured hold on route-leaves at
 the signed-off base revision (base-launch) at +1.3 ps at FF, +12.8 ps at
 TT and +27.4 ps at SS, so flat chip timing may read hold inside the
 block at FF anywhere from a miss of 2.7 ps to a miss of 4.7 ps. The final
-revision's sign-off (eco-final) read +3.5 ps at FF, +8.4 ps at TT and
-+6.9 ps at SS, so flat chip timing may read it at FF anywhere from
-a miss of 0.5 ps to a miss of 2.5 ps. The models show only the
+revision's sign-off (relayout-final) read +2.6 ps at FF, +7.8 ps at TT
+and +7.8 ps at SS, so flat chip timing may read it at FF anywhere from
+a miss of 1.4 ps to a miss of 3.4 ps. The models show only the
 port arcs, so the chip must time hold inside the block flat at FF, with
 the netlist, its SPEF and the block's SDC.
 

@@ -592,7 +592,12 @@ setup by 79.0 ps at SS after the Vt steps. The changed nets get a new global
 route, every signal and clock wire is then dropped and the whole block is
 routed again from its guides in a session of its own
 (``flow/eco_reroute.tcl``), and the first two steps run again on the new
-wiring's extraction. An incremental detailed route was tried first: on
+wiring's extraction. Last, buffers above port registers of ``clk`` whose
+late arrival at SS lies more than 35 ps from the port registers' mean take
+a faster Vt, one at a time, each kept only while setup and hold keep +1 ps
+at both corners (``flow/eco_port_clock.tcl``): at relayout-final the
+whole-block route had left output registers of ``cov_data`` 55.6 ps from
+the mean at SS, against 47.15 ps. An incremental detailed route was tried first: on
 the base revision its router reworked the whole block in every pass, 49
 minutes at eight threads for the first, and left 1,235 violations
 (eco-route), and on the final revision it stopped with DRT-1231 on a pin
