@@ -432,6 +432,21 @@ where density itself shows in the route, so that is the bound. The 60%
 first planned cannot hold beside 48% utilization, since the average west
 of the array is already above 50%.
 
+The trunk step on the global route (``flow/grt_trunk.tcl``) holds the
+bound in the flow (``flow/density_spread.tcl``). It measures the windows
+as the floorplan check does, and a window over 73% gives cells to the
+nearest windows within two steps that stay at or under 70%: hold cells
+first, then other logic, the cells nearest the window's edge first.
+Registers, clock cells, taps and fixed cells stay, the moved cells are
+legalised with every other cell locked, and the changed nets are routed
+again incrementally. The 2 points under 75% are left for the cells that
+the routed ECO adds. The final revision needs it: in line setup's six lead
+stages, registers with no logic between them, the placer packs a window
+to 72% and the scan inputs' hold cells and the leaf buffers then take it
+to 83% (relayout-final, at (41, 161) um). On relayout-final's global
+route the step moved 420 cells and left the densest window at 73.8%
+(trial density-final).
+
 A macro that stands on another keeps a gap of 1.152 um (24 placement steps,
 over four rows) to it: the two rows of the bin array and the two halves of
 the setup store. Where they abut, the pin at the foot of the upper macro
@@ -597,7 +612,18 @@ late arrival at SS lies more than 35 ps from the port registers' mean take
 a faster Vt, one at a time, each kept only while setup and hold keep +1 ps
 at both corners (``flow/eco_port_clock.tcl``): at relayout-final the
 whole-block route had left output registers of ``cov_data`` 55.6 ps from
-the mean at SS, against 47.15 ps. An incremental detailed route was tried first: on
+the mean at SS, against 47.15 ps. In both revisions the ECO stage ends
+with the clock spread step (``flow/eco_clock_spread.tcl``): buffers above
+the registers of ``clk`` within 5 ps of the latest arrival at SS take a
+faster Vt, and buffers above those within 5 ps of the earliest a slower
+one, one change a round, the change that narrows the spread most first.
+A change is kept only while setup and hold keep +1 ps at both corners (or
+their figure before the step, where that is lower) and the port registers
+stay within 35 ps of their mean (or their figure before the step, where
+that is higher); the step stops at the 60 ps of the clock tree's bound or
+when no change narrows the spread. On relayout-final's ECO database it
+took the spread from 113.0 to 84.5 ps with eight buffers, and hold at FF
+from +2.6 to +5.6 ps (trial spread-final). An incremental detailed route was tried first: on
 the base revision its router reworked the whole block in every pass, 49
 minutes at eight threads for the first, and left 1,235 violations
 (eco-route), and on the final revision it stopped with DRT-1231 on a pin

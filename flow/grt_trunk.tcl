@@ -38,9 +38,17 @@ if {$added > 0} {
     $inst setPlacementStatus PLACED
   }
 }
+# Windows over the local density limit give cells to their neighbours
+# (flow/density_spread.tcl). The limit leaves 2 points under the
+# specification's 75% for the cells that the routed ECO adds; the
+# neighbours take cells up to 70%. On relayout-final's global route this
+# moved 420 cells and took the densest window from 83.3% to 73.8%
+# (trial density-final).
+source $::env(BLOCK_ROOT)/flow/density_spread.tcl
+set spread_moved [density_spread 0.73 0.70 6]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trunk.rpt
 check_placement -verbose
-puts "grt_trunk: $added leaves added"
+puts "grt_trunk: $added leaves added, $spread_moved cells moved for density"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 # No timing repair follows. The changed nets' new routes move the arrivals
