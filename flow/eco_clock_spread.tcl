@@ -13,7 +13,10 @@
 # narrows the spread most, or leaves it and takes the most registers away
 # from its ends, goes first, and a change is kept only while setup and hold
 # stay above their guards at both corners and the port registers stay
-# within the port clock step's target. Neither a wire nor a footprint
+# within the port clock step's target at SS (late arrival) and at FF
+# (early arrival): on relayout-final's ECO database a first version that
+# read SS alone took the port registers at FF from 40.6 to 43.5 ps of
+# their mean (make clock-skew), against 47.15 ps. Neither a wire nor a footprint
 # changes.
 # Reads 5_4_eco_hold.odb and 5_4_eco_in.spef, writes 5_4_eco_hold.odb and
 # appends to 5_4_eco.rpt.
@@ -125,11 +128,44 @@ dict for {inst pin} $flop_pins {
   }
   break
 }
+# Early arrival at a port register's clock pin at the fast corner, in ps:
+# the port registers' bound holds at every corner
+proc early_ps {inst} {
+  set value [get_property [dict get $::flop_pins $inst] arrival_min_rise]
+  if {![string is double -strict $value]} {
+    error "no early clock arrival at $inst"
+  }
+  return $value
+}
 proc read_all_arrivals {} {
   set ::arrivals [dict create]
   dict for {inst pin} $::flop_pins {
     dict set ::arrivals $inst [arrival_ps $inst]
   }
+  set ::early [dict create]
+  dict for {inst flag} $::port_insts {
+    dict set ::early $inst [early_ps $inst]
+  }
+}
+
+# Largest distance of the port registers' early arrivals from their mean,
+# with some of them overridden
+proc port_early_worst {overrides} {
+  set values {}
+  set sum 0.0
+  dict for {inst arrival} $::early {
+    if {[dict exists $overrides $inst]} {
+      set arrival [dict get $overrides $inst]
+    }
+    lappend values $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  set worst 0.0
+  foreach arrival $values {
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+  }
+  return $worst
 }
 
 # Spread, registers at its ends and the port registers' largest distance
@@ -242,12 +278,14 @@ lassign [spread_of {}] spread at_ends high low port_worst
 set setup_guard [expr {min(1.0, [worst_ps slow max], [worst_ps fast max])}]
 set hold_guard [expr {min(1.0, [worst_ps slow min], [worst_ps fast min])}]
 set port_guard [expr {max($port_target, $port_worst)}]
+set port_early [port_early_worst {}]
+set port_early_guard [expr {max($port_target, $port_early)}]
 spread_line [format "clock spread %d registers of clk, %.1f to %.1f ps at SS, spread %.1f ps, %d within %.1f ps of an end" \
   [dict size $flop_pins] $low $high $spread $at_ends $end_band]
 spread_line [format "clock spread before: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast), %d port registers within %.1f ps of their mean" \
   [worst_ps slow max] [worst_ps fast max] [worst_ps slow min] [worst_ps fast min] [dict size $port_insts] $port_worst]
-spread_line [format "clock spread guards: setup %.1f ps, hold %.1f ps, port registers %.1f ps" \
-  $setup_guard $hold_guard $port_guard]
+spread_line [format "clock spread guards: setup %.1f ps, hold %.1f ps, port registers %.1f ps at SS and %.1f ps at FF (early, %.1f ps before)" \
+  $setup_guard $hold_guard $port_guard $port_early_guard $port_early]
 
 set changed 0
 set tried 0
@@ -297,13 +335,20 @@ for {set round 1} {$round <= $max_rounds && $spread > $spread_target} {incr roun
     set cell [get_cells $buffer]
     replace_cell $cell $new
     set overrides [dict create]
+    set early_overrides [dict create]
     foreach inst [dict get $below $buffer] {
       dict set overrides $inst [arrival_ps $inst]
+      if {[dict exists $port_insts $inst]} {
+        dict set early_overrides $inst [early_ps $inst]
+      }
     }
     replace_cell $cell $old
     incr tried
     lassign [spread_of $overrides] trial_spread trial_ends trial_high trial_low trial_port
     if {$trial_port > $port_guard} {
+      continue
+    }
+    if {[dict size $early_overrides] > 0 && [port_early_worst $early_overrides] > $port_early_guard} {
       continue
     }
     if {$trial_spread < $spread - 0.05 || ($trial_spread <= $spread + 0.01 && $trial_ends < $at_ends)} {
@@ -347,8 +392,8 @@ for {set round 1} {$round <= $max_rounds && $spread > $spread_target} {incr roun
 }
 spread_line [format "clock spread %d clock buffers changed, %d changes tried, %d checked; %.1f to %.1f ps at SS, spread %.1f ps" \
   $changed $tried $checked $low $high $spread]
-spread_line [format "clock spread after: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast), port registers within %.1f ps" \
-  [worst_ps slow max] [worst_ps fast max] [worst_ps slow min] [worst_ps fast min] $port_worst]
+spread_line [format "clock spread after: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast), port registers within %.1f ps at SS and %.1f ps at FF (early)" \
+  [worst_ps slow max] [worst_ps fast max] [worst_ps slow min] [worst_ps fast min] $port_worst [port_early_worst {}]]
 close $report
 
 if {![design_is_routed]} {
