@@ -79,16 +79,16 @@ it as minimum and maximum clock tree paths over every register and SRAM
 clock pin. The port budgets count from the mean arrival at the block's
 flops, so a neighbour's registers on these interfaces should be clocked at
 the block's clock pin arrival plus that mean. Both come from the signed-off
-base revision (run base-launch): the model figures from its views check,
+base revision (run relayout-spread): the model figures from its views check,
 the means from its sign-off, rising edge, in ps.
 
 ======  ==============  ==============  ==============  ==================
 Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
         model           the model       at the flops    at the flops
 ======  ==============  ==============  ==============  ==================
-SS      338.6 to 502.9  99.1 to 126.4   433.5           122.3
-TT      262.2 to 400.7  74.4 to 92.6    327.8           89.6
-FF      218.3 to 345.3  60.4 to 73.7    268.8           71.5
+SS      368.7 to 503.3  99.1 to 126.4   458.3           122.3
+TT      284.1 to 403.1  74.4 to 92.6    342.3           89.6
+FF      234.6 to 347.2  60.4 to 73.7    277.3           71.5
 ======  ==============  ==============  ==============  ==================
 
 The final revision's tree is its own. The figures below are those of its
@@ -105,7 +105,8 @@ FF      222.1 to 327.5  64.2 to 74.3    268.5           76.0
 ======  ==============  ==============  ==============  ==================
 
 So a chip that takes the final revision in place of the base one sees
-``clk`` up to 7 ps earlier at the flops and ``reg_clk`` up to 7 ps later,
+``clk`` up to 32 ps earlier at the flops (at SS; 18 ps at TT, 9 ps at
+FF) and ``reg_clk`` up to 7 ps later,
 and must rebalance its neighbours' registers on these interfaces.
 
 The model figures carry no derate. The means are those of the sign-off
@@ -120,9 +121,9 @@ The routed hold step aims at +5 ps at FF rather than zero, because flat
 timing at the chip level is expected to read hold inside a block 4 to 6 ps
 worse than the block alone. Sign-off measured hold on route-leaves at
 +4.2 ps at FF, +13.3 ps at TT and +22.4 ps at SS in ``func``, and on
-the signed-off base revision (base-launch) at +1.3 ps at FF, +12.8 ps at
-TT and +27.4 ps at SS, so flat chip timing may read hold inside the
-block at FF anywhere from a miss of 2.7 ps to a miss of 4.7 ps. The final
+the signed-off base revision (relayout-spread) at +3.1 ps at FF, +11.7
+ps at TT and +12.5 ps at SS, so flat chip timing may read hold inside
+the block at FF anywhere from a miss of 0.9 ps to a miss of 2.9 ps. The final
 revision's sign-off (relayout-final) read +2.6 ps at FF, +7.8 ps at TT
 and +7.8 ps at SS, so flat chip timing may read it at FF anywhere from
 a miss of 1.4 ps to a miss of 3.4 ps. The models show only the

@@ -623,7 +623,9 @@ stay within 35 ps of their mean (or their figure before the step, where
 that is higher); the step stops at the 60 ps of the clock tree's bound or
 when no change narrows the spread. On relayout-final's ECO database it
 took the spread from 113.0 to 84.5 ps with eight buffers, and hold at FF
-from +2.6 to +5.6 ps (trial spread-final). An incremental detailed route was tried first: on
+from +2.6 to +5.6 ps (trial spread-final). On the base revision it took
+the spread from 156.6 to 90.7 ps with 21 buffers and setup at SS from
++3.3 to +1.0 ps (run relayout-spread). An incremental detailed route was tried first: on
 the base revision its router reworked the whole block in every pass, 49
 minutes at eight threads for the first, and left 1,235 violations
 (eco-route), and on the final revision it stopped with DRT-1231 on a pin

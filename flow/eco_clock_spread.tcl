@@ -3,9 +3,8 @@
 # The tree stage balances on estimated and global-route wires, and the
 # routed ECO's Vt steps look at slack alone. The spread of clk's arrival at
 # its registers (specification, Clock tree) is set by a few branches at
-# either end: on the base revision after the change to idle, a leaf behind
-# a delay buffer with 25 loads at the late end, and branches whose buffers
-# the ECO's clock passes had given SLVT for hold at the early end.
+# either end: 156.6 ps at SS on the base revision after the change to idle
+# (base-launch), 113.0 ps on the final revision (relayout-final).
 # This step moves the buffers above the registers at the ends of the
 # spread, footprint for footprint: buffers above the latest registers take
 # a faster Vt (RVT to LVT, LVT to SLVT), buffers above the earliest a

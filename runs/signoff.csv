@@ -7,11 +7,11 @@ line_coverage,core_area_um2,60947.2
 line_coverage,die_area_um2,61903.7
 line_coverage,excepted_endpoints,1192
 line_coverage,exceptions,26
-line_coverage,hold_slack_ns,0.001325
+line_coverage,hold_slack_ns,0.003126
 line_coverage,max_delays_ns,0.943
 line_coverage,period_ns,0.943
-line_coverage,power_mw,109.528
-line_coverage,setup_slack_ns,0.003262
+line_coverage,power_mw,109.532
+line_coverage,setup_slack_ns,0.001005
 line_coverage,synth_cells,97612
 line_coverage,timed_endpoints,58432
 line_coverage,wire_length_um,896386

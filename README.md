@@ -15,7 +15,7 @@ frozen 746-row outline, with its signal wires: the bin array at the east
 end under its M5 to M7 routes, the line FIFO at the north-west, the setup
 store at the south-west and the block list in the middle, with pins on
 the north and west edges (drawn by `flow/layout_image.tcl`).
-`doc/images/routed.png` shows the signed-off base revision (base-launch)
+`doc/images/routed.png` shows the signed-off base revision (relayout-spread)
 and `doc/images/placed.png` the cells of grt-channel after global routing.
 
 ## Status
@@ -28,18 +28,18 @@ empty bins (specification, Idle). The sign-off command passed each in
 `runs/signoff.csv`:
 
 - the base revision: `SIGNOFF PASS line_coverage: 27 passed` (run
-  base-launch);
+  relayout-spread);
 - the final revision: `SIGNOFF PASS line_coverage_final: 28 passed`
   (run relayout-final).
 
-**Base revision.** Run relayout-idle (`make signoff RECORD=--record` in a
-clean clone of commit e2b808c) laid it out again from the RTL. Run
-base-launch is `make signoff-base NUM_CORES=8 ROUTE_CORES=8
-RECORD=--record` in a clone of commit 7e66b86 holding relayout-idle's base
-work folder: make's content stamps matched through detailed routing, so
-the ECO stage and what follows ran at 7e66b86, whose clock Vt passes
-(`ECO_LAUNCH`, base revision only) closed the last setup and hold misses
-on bank 14's macro clock branch, the latest of the tree.
+**Base revision.** Run relayout-spread is `make signoff RECORD=--record`
+in a clean clone of commit 2ab7436 with an empty work folder, ECO stage
+included, with no step run by hand. Its base revision's chain ran from
+synthesis to its views; its clock spread step, the ECO stage's last
+(`flow/eco_clock_spread.tcl`), took the spread of `clk` at its registers
+from 156.6 to 90.7 ps at SS. Commit 2ab7436 is tagged `base-1.1`, the
+delivered base revision's own tag. The same make was stopped during its
+final revision chain (below), so `make supply-pins` has not run on it.
 
 **Final revision.** Run relayout-final is `make signoff-final
 NUM_CORES=6 ROUTE_CORES=12 RECORD=--record` in a clean clone of commit
@@ -50,8 +50,13 @@ added the ECO stage's last step (`flow/eco_port_clock.tcl`: faster Vt on
 the clock buffers of port registers far from their mean); that step ran
 on the ECO stage's database in its place, the stamp was rewritten, and
 the final report, GDS, sign-off, project scripts and views ran again at
-5f5fb1d. A make from a clean clone of 5f5fb1d runs the whole ECO stage
-with that step in it and has not been run (`runs/runs.rst`).
+5f5fb1d. So the final revision's signed-off database does not yet come
+from one make of one commit. relayout-spread's final revision chain, at
+commit 2ab7436, repeated relayout-final's global route, and its trunk
+step's density spread took the densest window outside the bin array
+from 83.3% to 73.8%; it was stopped during its detailed route, before the
+ECO stage, so the final revision has no database from commit 2ab7436 yet
+(`runs/runs.rst`).
 
 Every ECO script in `flow/` is part of the build of one revision or both;
 none lies outside it.
@@ -61,22 +66,22 @@ both revisions with the read port from before the change to `idle`. Its
 base revision's sign-off commit 2174201, tagged `base-1.0`, still gives
 the final revision its frozen outline and pins (`make final-start`).
 `make supply-pins`, which compares the two revisions' routed databases,
-last passed on release-1.0; it was not run after the change to `idle`,
-since no routed base database was on relayout-final's machine.
+last passed on release-1.0; it has not run after the change to `idle`.
 
 The design is not signed off against the whole specification. Three of
 the project's scripts fail, and each miss is a row of `signoff/pending`
 with its best figure and cause:
 
-- clock skew: `make clock-skew` reads 156.6 ps (base) and 113.0 ps
-  (final) in `clk` at SS against the 60 ps of the specification; the ends
-  of the spread are ungated registers, and the present timing leans on it;
+- clock skew: `make clock-skew` reads 90.7 ps (base, relayout-spread) and
+  113.0 ps (final, relayout-final) in `clk` at SS against the 60 ps of
+  the specification; the clock spread step stops where no Vt change on a
+  buffer above either end keeps setup and hold;
 - utilization of the final revision: 61.5% against its 52% target,
   since its specified arithmetic adds 27% of standard-cell area;
 - local density of the final revision: 83.3% in its densest 10 um
   window against 75%, which follows from that utilization.
 
-Hold at FF ends at +1.3 ps (base) and +2.6 ps (final), met but short
+Hold at FF ends at +3.1 ps (base, relayout-spread) and +2.6 ps (final), met but short
 of the +5 ps aimed at, so flat chip timing may read a small miss inside
 the block (integration notes). One mutant survives the bench in each revision
 (`signoff/pending`).
@@ -87,29 +92,29 @@ it.
 
 | Target | Specification | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +3.3 ps at SS, met at TT and FF | base-launch, `signoff` | setup slack +2.3 ps at SS, met at TT and FF | relayout-final, `signoff` |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +1.0 ps at SS, met at TT and FF | relayout-spread, `signoff` | setup slack +2.3 ps at SS, met at TT and FF | relayout-final, `signoff` |
 | Placed timing | within 5% of the period (-47 ps) | WNS -9.8 ps (placed, ideal clock) | place-leaves | worst unit -42.8 ps | place-final-adders |
-| Register clock | 5 ns | met | base-launch, `signoff` | met | relayout-final, `signoff` |
-| Hold | met at FF with delay cells allowed, +5 ps aimed | +1.3 ps at FF, the worst of both modes and every corner; 5,214 hold cells | base-launch, `signoff`, `make hold-cells` | +2.6 ps at FF, the worst of both modes and every corner; 5,836 hold cells | relayout-final, `signoff`, `make hold-cells` |
-| Port registers | within 5% of the period of the mean arrival | within 43.3 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | base-launch, `signoff` | within 37.7 ps of the mean at SS in `func`, met at every corner | relayout-final, `signoff` clocks |
-| Clock skew of `clk` | 60 ps at SS | 156.6 ps (401.6 to 558.2 ps), extracted: not met | base-launch, `make clock-skew` | 113.0 ps (409.9 to 522.9 ps), extracted: not met | relayout-final, `make clock-skew` |
-| Clock slew | 60 ps | 48.7 ps at TT, the worst of 13,382 clock pins | base-launch, `signoff` clocks | 49.3 ps at TT, the worst of 16,830 clock pins | relayout-final, `signoff` clocks |
-| Pin slew | 320 ps | met at every pin, the worst 316.2 ps | base-launch, `signoff` electrical | met at every pin, the worst 301.2 ps | relayout-final, `signoff` electrical |
-| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 97,612 after synthesis, 106,735 placed and routed | base-launch, `signoff` size | 135,821 after synthesis, 138,037 placed and routed | relayout-final, `signoff` size |
+| Register clock | 5 ns | met | relayout-spread, `signoff` | met | relayout-final, `signoff` |
+| Hold | met at FF with delay cells allowed, +5 ps aimed | +3.1 ps at FF, the worst of both modes and every corner; 5,214 hold cells | relayout-spread, `signoff`, `make hold-cells` | +2.6 ps at FF, the worst of both modes and every corner; 5,836 hold cells | relayout-final, `signoff`, `make hold-cells` |
+| Port registers | within 5% of the period of the mean arrival | within 30.3 ps of the mean at SS in `func` (bound 47.15 ps), met at every corner | relayout-spread, `signoff` | within 37.7 ps of the mean at SS in `func`, met at every corner | relayout-final, `signoff` clocks |
+| Clock skew of `clk` | 60 ps at SS | 90.7 ps (464.4 to 555.2 ps), extracted: not met | relayout-spread, `make clock-skew` | 113.0 ps (409.9 to 522.9 ps), extracted: not met | relayout-final, `make clock-skew` |
+| Clock slew | 60 ps | 48.7 ps, the worst clock pin | relayout-spread, `signoff` clocks | 49.3 ps at TT, the worst of 16,830 clock pins | relayout-final, `signoff` clocks |
+| Pin slew | 320 ps | met at every pin, the worst 316.2 ps | relayout-spread, `signoff` electrical | met at every pin, the worst 301.2 ps | relayout-final, `signoff` electrical |
+| Cells | about 100,000 (corrected at trial synthesis; the requirements estimated 50,000) | 97,612 after synthesis, 106,735 placed and routed | relayout-spread, `signoff` size | 135,821 after synthesis, 138,037 placed and routed | relayout-final, `signoff` size |
 | `FINE_WIDTH` | 8 or 16, nearest the cell estimate | 8 (89,222 cells at 16) | synth-fw16 | 8 | |
-| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | base-launch, `signoff` bench | 8 | relayout-final, `signoff` bench |
-| `cycles_per_line` | at most 2.0 | 2.000 | base-launch, `signoff` bench | 2.0 | relayout-final, `signoff` bench |
-| `read_latency_cycles` | at most 4 | 4 | base-launch, `signoff` bench | 4 | relayout-final, `signoff` bench |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | base-launch, `signoff` mutants | 30 of 30, 19 of 20 | relayout-final, `signoff` mutants |
-| Coverage | 90% of lines and branches | 100%, 100% | base-launch, `signoff` coverage | 100%, 100% | relayout-final, `signoff` coverage |
-| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | base-launch | the same outline and pins | frozen |
-| Utilization | 48% base, 52% final | 48.0% (15,302 um2 over 31,894 um2) | base-launch, `make floorplan-final` | 61.5% (19,627 um2 over 31,894 um2): not met | relayout-final, `make floorplan-final` |
-| Local density outside the bin array | at most 75% in any 10 um window | 64.7% at (31, 101) um | base-launch, `make floorplan-final` | 83.3% at (41, 161) um: not met | relayout-final, `make floorplan-final` |
-| SLVT share | at most 25% of cells | 10.1% | base-launch, `make vt-share` | 11.2% | relayout-final, `make vt-share` |
-| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | base-launch, `make scan-shift` | 15 x 1,115 or 1,116 flops on `clk`, 83 on `reg_clk`; shift simulation passes | relayout-final, `make scan-shift` |
-| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | relayout-idle, base-launch | no overflow; no router violation; `signoff` routing and DRC clean | relayout-final |
-| Static IR drop | 3% per rail | 1.12% on VDD, 1.18% on VSS | base-launch, `signoff` ir | 1.46% on VDD, 1.41% on VSS | relayout-final, `signoff` ir |
-| Power | from the workload | 109.5 mW at TT | base-launch, `signoff` power | 114.2 mW at TT | relayout-final, `signoff` power |
+| `pixels_per_cycle` | at least `FINE_WIDTH` | 8.000 | relayout-spread, `signoff` bench | 8 | relayout-final, `signoff` bench |
+| `cycles_per_line` | at most 2.0 | 2.000 | relayout-spread, `signoff` bench | 2.0 | relayout-final, `signoff` bench |
+| `read_latency_cycles` | at most 4 | 4 | relayout-spread, `signoff` bench | 4 | relayout-final, `signoff` bench |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | relayout-spread, `signoff` mutants | 30 of 30, 19 of 20 | relayout-final, `signoff` mutants |
+| Coverage | 90% of lines and branches | 100%, 100% | relayout-spread, `signoff` coverage | 100%, 100% | relayout-final, `signoff` coverage |
+| Outline | 1.5:1, long side north | die 304.722 x 203.148 um, core 746 rows | relayout-spread | the same outline and pins | frozen |
+| Utilization | 48% base, 52% final | 48.0% (15,302 um2 over 31,894 um2) | relayout-spread, `make floorplan-final` | 61.5% (19,627 um2 over 31,894 um2): not met | relayout-final, `make floorplan-final` |
+| Local density outside the bin array | at most 75% in any 10 um window | 64.7% at (31, 101) um | relayout-spread, `make floorplan-final` | 83.3% at (41, 161) um: not met | relayout-final, `make floorplan-final` |
+| SLVT share | at most 25% of cells | 10.1% | relayout-spread, `make vt-share` | 11.2% | relayout-final, `make vt-share` |
+| Scan | 16 chains, one clock each | 15 x 885 or 886 flops on `clk`, 83 on `reg_clk`; shift simulation passes | relayout-spread, `make scan-shift` | 15 x 1,115 or 1,116 flops on `clk`, 83 on `reg_clk`; shift simulation passes | relayout-final, `make scan-shift` |
+| Routing | no violation, no overflow | no overflow; no router violation; `signoff` routing and DRC clean | relayout-spread | no overflow; no router violation; `signoff` routing and DRC clean | relayout-final |
+| Static IR drop | 3% per rail | 1.12% on VDD, 1.18% on VSS | relayout-spread, `signoff` ir | 1.46% on VDD, 1.41% on VSS | relayout-final, `signoff` ir |
+| Power | from the workload | 109.5 mW at TT | relayout-spread, `signoff` power | 114.2 mW at TT | relayout-final, `signoff` power |
 
 ## Layout of the repository
 
@@ -162,9 +167,9 @@ machine (synthesis and placement of the whole design, and beside them the
 bench, its coverage, its mutants and the final revision's bench), against
 an aim of 20 minutes; placement takes most of it. The checks on the
 placed database then run side by side. The last whole run, from a clean
-clone of commit 9425f7e in a bare environment (`env -i` with only `PATH`
-and an empty `HOME`) and beside the final revision's chain at six
-threads, printed `ci: 10 passed, 0 failed` after 17 minutes.
+clone of commit 5538562 in a bare environment (`env -i` with only `PATH`
+and an empty `HOME`), at the lowest priority beside both revisions'
+chains, printed `ci: 10 passed, 0 failed` after 20 minutes.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
