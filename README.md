@@ -54,9 +54,9 @@ the final report, GDS, sign-off, project scripts and views ran again at
 from one make of one commit. relayout-spread's final revision chain, at
 commit 2ab7436, repeated relayout-final's global route, and its trunk
 step's density spread took the densest window outside the bin array
-from 83.3% to 73.8%; it was stopped during its detailed route, before the
-ECO stage, so the final revision has no database from commit 2ab7436 yet
-(`runs/runs.rst`).
+from 83.3% to 73.8%; its detailed route ended with no violation, and it
+was stopped during its ECO stage, so the final revision has no final
+database from commit 2ab7436 yet (`runs/runs.rst`).
 
 Every ECO script in `flow/` is part of the build of one revision or both;
 none lies outside it.
