@@ -92,20 +92,20 @@ FF      234.6 to 347.2  60.4 to 73.7    277.3           71.5
 ======  ==============  ==============  ==============  ==================
 
 The final revision's tree is its own. The figures below are those of its
-signed-off layout (run relayout-final), with the model figures from its
+signed-off layout (run relayout-spread), with the model figures from its
 views check and the means from its sign-off:
 
 ======  ==============  ==============  ==============  ==================
 Corner  ``clk`` in the  ``reg_clk`` in  ``clk`` mean    ``reg_clk`` mean
         model           the model       at the flops    at the flops
 ======  ==============  ==============  ==============  ==================
-SS      333.1 to 490.0  104.1 to 126.4  426.3           129.0
-TT      265.5 to 386.8  78.7 to 93.0    324.5           94.8
-FF      222.1 to 327.5  64.2 to 74.3    268.5           76.0
+SS      337.0 to 482.0  104.5 to 126.2  433.5           129.0
+TT      266.9 to 383.4  79.0 to 92.9    328.4           94.8
+FF      221.8 to 326.6  64.6 to 74.3    270.5           76.0
 ======  ==============  ==============  ==============  ==================
 
 So a chip that takes the final revision in place of the base one sees
-``clk`` up to 32 ps earlier at the flops (at SS; 18 ps at TT, 9 ps at
+``clk`` up to 25 ps earlier at the flops (at SS; 14 ps at TT, 7 ps at
 FF) and ``reg_clk`` up to 7 ps later,
 and must rebalance its neighbours' registers on these interfaces.
 
@@ -124,9 +124,9 @@ worse than the block alone. Sign-off measured hold on route-leaves at
 the signed-off base revision (relayout-spread) at +3.1 ps at FF, +11.7
 ps at TT and +12.5 ps at SS, so flat chip timing may read hold inside
 the block at FF anywhere from a miss of 0.9 ps to a miss of 2.9 ps. The final
-revision's sign-off (relayout-final) read +2.6 ps at FF, +7.8 ps at TT
-and +7.8 ps at SS, so flat chip timing may read it at FF anywhere from
-a miss of 1.4 ps to a miss of 3.4 ps. The models show only the
+revision's sign-off (relayout-spread) read +5.5 ps at FF, +9.9 ps at TT
+and +10.1 ps at SS, so flat chip timing may read it at FF anywhere from
++1.5 ps to a miss of 0.5 ps. The models show only the
 port arcs, so the chip must time hold inside the block flat at FF, with
 the netlist, its SPEF and the block's SDC.
 

@@ -443,9 +443,9 @@ again incrementally. The 2 points under 75% are left for the cells that
 the routed ECO adds. The final revision needs it: in line setup's six lead
 stages, registers with no logic between them, the placer packs a window
 to 72% and the scan inputs' hold cells and the leaf buffers then take it
-to 83% (relayout-final, at (41, 161) um). On relayout-final's global
-route the step moved 420 cells and left the densest window at 73.8%
-(trial density-final).
+to 83% (relayout-final, at (41, 161) um). In the final revision the
+step moves 420 cells, and the signed-off database reads 73.8% at (31,
+161) um (run relayout-spread).
 
 A macro that stands on another keeps a gap of 1.152 um (24 placement steps,
 over four rows) to it: the two rows of the bin array and the two halves of
@@ -621,11 +621,14 @@ A change is kept only while setup and hold keep +1 ps at both corners (or
 their figure before the step, where that is lower) and the port registers
 stay within 35 ps of their mean (or their figure before the step, where
 that is higher); the step stops at the 60 ps of the clock tree's bound or
-when no change narrows the spread. On relayout-final's ECO database it
-took the spread from 113.0 to 84.5 ps with eight buffers, and hold at FF
-from +2.6 to +5.6 ps (trial spread-final). On the base revision it took
-the spread from 156.6 to 90.7 ps with 21 buffers and setup at SS from
-+3.3 to +1.0 ps (run relayout-spread). An incremental detailed route was tried first: on
+when no change narrows the spread. In run relayout-spread it took the
+final revision's spread from 107.5 to 72.0 ps with 18 buffers, with hold
+at FF from +4.9 to +5.5 ps, and the base revision's from 156.6 to 90.7
+ps with 21 buffers, with setup at SS from +3.3 to +1.0 ps. It tries 40
+buffers a round, those above the most registers at either end first, so
+an end of a few registers under buffers of their own can go untried: in
+the base revision four registers hold the late end under a buffer whose
+faster Vt keeps both guards (runs record, relayout-spread). An incremental detailed route was tried first: on
 the base revision its router reworked the whole block in every pass, 49
 minutes at eight threads for the first, and left 1,235 violations
 (eco-route), and on the final revision it stopped with DRT-1231 on a pin

@@ -18,16 +18,16 @@ line_coverage,wire_length_um,896386
 line_coverage_final,bench_cycles_per_line,2
 line_coverage_final,bench_pixels_per_cycle,8
 line_coverage_final,bench_read_latency_cycles,4
-line_coverage_final,cell_area_um2,19360.8
+line_coverage_final,cell_area_um2,19361.1
 line_coverage_final,core_area_um2,60947.2
 line_coverage_final,die_area_um2,61903.7
 line_coverage_final,excepted_endpoints,1192
 line_coverage_final,exceptions,26
-line_coverage_final,hold_slack_ns,0.002646
+line_coverage_final,hold_slack_ns,0.005492
 line_coverage_final,max_delays_ns,0.943
 line_coverage_final,period_ns,0.943
-line_coverage_final,power_mw,114.234
-line_coverage_final,setup_slack_ns,0.002326
+line_coverage_final,power_mw,114.224
+line_coverage_final,setup_slack_ns,0.002159
 line_coverage_final,synth_cells,135821
 line_coverage_final,timed_endpoints,72278
-line_coverage_final,wire_length_um,1.02448e+06
+line_coverage_final,wire_length_um,1.02926e+06
