@@ -156,9 +156,9 @@ machine (synthesis and placement of the whole design, and beside them the
 bench, its coverage, its mutants and the final revision's bench), against
 an aim of 20 minutes; placement takes most of it. The checks on the
 placed database then run side by side. The last whole run, from a clean
-clone of commit 5538562 in a bare environment (`env -i` with only `PATH`
-and an empty `HOME`), at the lowest priority beside both revisions'
-chains, printed `ci: 10 passed, 0 failed` after 20 minutes.
+clone of commit 55f9cb3 in a bare environment (`env -i` with only `PATH`
+and an empty `HOME`), at the lowest priority on an idle machine, printed
+`ci: 10 passed, 0 failed` after 20 minutes.
 
 `build/` holds every generated file. Each flow stage reruns when the content
 of its inputs changes.
